@@ -22,7 +22,8 @@ ORFS_ARGS := DESIGN_CONFIG=$(CONFIG) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
 ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place cts route final gds check-floorplan check-scan utilization clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds check-floorplan check-scan utilization clean FORCE \
+        check-scan-final clock-skew vt-share scan-sim reset-x-sim reset-x-sim-netlist signoff
 all: place
 
 # ------------------------------------------------------------------------------
@@ -30,13 +31,15 @@ all: place
 # ------------------------------------------------------------------------------
 
 # A stage runs again when the content of its inputs, or of an earlier stage's
-# inputs, changes. Dates are not compared.
+# inputs, changes. Dates are not compared, and comment lines of the settings,
+# hooks and constraints are left out.
 
 SYNTH_INPUTS     := $(VERILOG_FILES) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/constraints/func.sdc flow/floorplan.tcl flow/pins.tcl \
                     flow/pdn.tcl flow/layer_rc.tcl flow/scan_replace.tcl
 PLACE_INPUTS     := flow/config.mk flow/layer_rc.tcl flow/scan_stitch.tcl
-CTS_INPUTS       := flow/config.mk flow/post_cts.tcl flow/constraints/func.sdc
+CTS_INPUTS       := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/constraints/func.sdc
+GRT_INPUTS       := flow/config.mk
 ROUTE_INPUTS     := flow/config.mk
 FINAL_INPUTS     := flow/config.mk
 GDS_INPUTS       := flow/config.mk
@@ -45,7 +48,7 @@ GDS_INPUTS       := flow/config.mk
 define stage
 $(STAMPS)/$(1).sum: $(if $(2),$(STAMPS)/$(2).sum) FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(ORFS_ARGS)'; cat $(if $(2),$(STAMPS)/$(2).sum) $(3); } | sha256sum > $$@.new
+	@{ echo '$(ORFS_ARGS)'; cat $(if $(2),$(STAMPS)/$(2).sum) $(3); } | grep -v '^[[:space:]]*#' | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 
 $(STAMPS)/$(1).done: $(STAMPS)/$(1).sum $(if $(2),| $(STAMPS)/$(2).done)
@@ -67,7 +70,8 @@ $(eval $(call stage,synth,,$(SYNTH_INPUTS),clean_synth synth))
 $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-1_synth do-floorplan,cp flow/constraints/func.sdc $(RESULTS)/1_2_yosys.sdc))
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),do-place))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),do-cts))
-$(eval $(call stage,route,cts,$(ROUTE_INPUTS),do-route))
+$(eval $(call stage,grt,cts,$(GRT_INPUTS),do-5_1_grt))
+$(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,final,route,$(FINAL_INPUTS),do-finish))
 $(eval $(call stage,gds,final,$(GDS_INPUTS),do-gds))
 
@@ -83,6 +87,58 @@ check-scan: place
 
 utilization: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl ODB_FILE=$(RESULTS)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Own checks on the final layout
+# ------------------------------------------------------------------------------
+
+FINAL_ODB  := $(RESULTS)/6_final.odb
+FINAL_SPEF := $(RESULTS)/6_final.spef
+FINAL_V    := $(RESULTS)/6_final.v
+
+check-scan-final: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_scan.tcl ODB_FILE=$(FINAL_ODB)
+
+clock-skew: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/clock_skew.tcl ODB_FILE=$(FINAL_ODB) SPEF_FILE=$(FINAL_SPEF)
+
+vt-share: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl ODB_FILE=$(FINAL_ODB)
+
+scan-sim: final
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift_sim.tcl -netlist $(FINAL_V)
+
+reset-x-sim:
+	tclsh scripts/reset_x_sim.tcl
+
+reset-x-sim-netlist: final
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/reset_x_sim.tcl -netlist $(FINAL_V)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Every level is rebuilt through the stamps, then the sign-off command and the
+# project's own checks run. Each check runs even when an earlier one fails;
+# the last lines give the verdicts.
+OWN_CHECKS := check-floorplan check-scan-final clock-skew vt-share \
+              scan-sim reset-x-sim reset-x-sim-netlist
+SIGNOFF_OUT := build/signoff/comber_dwu
+
+signoff: gds
+	@mkdir -p build/checks
+	@status=0; \
+	signoff run signoff/comber_dwu.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) \
+	    > build/checks/signoff.log 2>&1 || status=1; \
+	tail -n 1 build/checks/signoff.log; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
+	        echo "own check $$check: pass"; \
+	    else \
+	        echo "own check $$check: FAIL (build/checks/$$check.log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK)

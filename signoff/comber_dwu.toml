@@ -5,9 +5,14 @@
 include = "signoff/comber_dwu.limits.toml"
 design  = "design.json"
 
+# The layout stage is a variable, so that a check can be tried early on an
+# earlier database (-D layout=3_place).
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/comber_dwu/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/comber_dwu/base/6_final.odb"
+odb   = "build/flow/results/asap7/comber_dwu/base/$layout.odb"
 gds   = "build/flow/results/asap7/comber_dwu/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
@@ -87,3 +92,45 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+# Handshake and event flags: each is a registered level that stays stable
+# until the other side's synchronized answer returns.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.start_req", "u_cdc.start_ack", "u_cdc.access_req", "u_cdc.access_ack",
+          "u_cdc.frame_running", "u_cdc.exposure_running",
+          "u_cdc.u_frame_done_event.flag", "u_cdc.u_frame_done_event.ack",
+          "u_cdc.u_axi_error_event.flag", "u_cdc.u_axi_error_event.ack"]
+reason = "four-phase handshake levels and event toggles, each into a two-flop synchronizer"
+
+# Each domain sees the other's reset through a two-flop synchronizer of its own.
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.u_stable", "u_fab_reset_sync.u_stable"]
+modes  = ["func"]
+reason = "a domain's synchronized reset, seen by the other domain through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "ARESETn, asserted asynchronously and released through the core reset synchronizer"
+
+# Staging set: written by a START on fab_clk and held until the core's copy is
+# acknowledged, so the core copies it only under the synchronized request.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.stage_*"]
+reason = "frame registers held while the start request is pending; copied on the synchronized start_req"
+
+# Gain grid access: the request fields are held while access_req is high, and
+# the read word while access_ack is high.
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.access_cam", "u_cdc.access_index", "u_cdc.access_write", "u_cdc.access_wdata",
+          "u_cdc.access_rdata"]
+reason = "gain access fields held for the whole four-phase handshake; taken on the synchronized request or acknowledge"

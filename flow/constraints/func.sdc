@@ -99,9 +99,10 @@ if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
 # ------------------------------------------------------------------------------
 
 # core_rst_n is asserted without a clock and also gates the AXI and pixel
-# valid outputs directly. The input delay only gives the port a reference;
-# the maximum delay of one core_clk period binds, and hold is not checked.
-set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+# valid outputs directly. Its input delay has no reference pin, because the
+# mean register arrival would then be added to an asynchronous input. The
+# maximum delay of one core_clk period binds, and hold is not checked.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

@@ -84,9 +84,10 @@ set_output_delay {*}$core_edge -min 0    $core_scan_out
 # ------------------------------------------------------------------------------
 
 # core_rst_n is asserted without a clock and, with the synchronizers
-# bypassed, reaches every register. The input delay only gives the port a
-# reference; the maximum delay of one period binds, and hold is not checked.
-set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
+# bypassed, reaches every register. Its input delay has no reference pin,
+# because the mean register arrival would then be added to an asynchronous
+# input. The maximum delay of one period binds, and hold is not checked.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 

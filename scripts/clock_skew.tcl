@@ -1,0 +1,110 @@
+# ==============================================================================
+# clock_skew.tcl
+# Clock arrival spread over the core_clk registers
+# ==============================================================================
+
+# Skew here is the spread of the clock's rising arrival over every register
+# and SRAM clock pin of core_clk, at each corner, so it bounds the skew of
+# every path. The specification allows 80 ps.
+set limit_ps 80.0
+set clock_name core_clk
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ODB_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+
+set ::clock_tree_built 1
+read_sdc $::env(DWU_SDC)
+set_propagated_clock [all_clocks]
+
+# A routed database is timed with its extracted parasitics, an earlier one
+# with placement estimates
+if {[info exists ::env(SPEF_FILE)]} {
+    if {![file exists $::env(SPEF_FILE)]} {
+        puts "clock_skew: FAIL $::env(SPEF_FILE) is missing"
+        exit 1
+    }
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(SPEF_FILE)
+    }
+    puts "clock_skew: parasitics from $::env(SPEF_FILE)"
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "clock_skew: parasitics estimated from placement"
+}
+
+# ------------------------------------------------------------------------------
+# Arrivals
+# ------------------------------------------------------------------------------
+
+# Each sink's arrival is taken midway between its early and late arrival, so
+# that the 5% derates do not count as skew.
+sta::worst_slack_cmd max
+set sinks 0
+array set latest {}
+array set earliest {}
+array set latest_pin {}
+array set earliest_pin {}
+foreach pin [all_registers -clock $clock_name -clock_pins] {
+    incr sinks
+    set vertex [lindex [$pin vertices] 0]
+    array unset bound
+    foreach side {max min} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock (?:prop|ideal)\)} [$path tag] -> corner clock]} {
+                continue
+            }
+            if {$clock ne $clock_name} {
+                continue
+            }
+            set bound($corner,$side) [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]
+        }
+        $paths finish
+    }
+    foreach corner $::env(CORNERS) {
+        if {![info exists bound($corner,max)] || ![info exists bound($corner,min)]} {
+            continue
+        }
+        set time [expr {($bound($corner,max) + $bound($corner,min)) / 2}]
+        if {![info exists latest($corner)] || $time > $latest($corner)} {
+            set latest($corner) $time
+            set latest_pin($corner) [get_full_name $pin]
+        }
+        if {![info exists earliest($corner)] || $time < $earliest($corner)} {
+            set earliest($corner) $time
+            set earliest_pin($corner) [get_full_name $pin]
+        }
+    }
+}
+
+if {$sinks == 0 || [array size latest] == 0} {
+    puts "clock_skew: FAIL no arrival of $clock_name found at any register"
+    exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+set failures 0
+puts "clock_skew: $sinks sinks of $clock_name"
+foreach corner [lsort [array names latest]] {
+    set spread_ps [expr {($latest($corner) - $earliest($corner)) * 1e12}]
+    puts [format "%-6s earliest %7.1f ps  %s" $corner [expr {$earliest($corner) * 1e12}] $earliest_pin($corner)]
+    puts [format "%-6s latest   %7.1f ps  %s" $corner [expr {$latest($corner) * 1e12}] $latest_pin($corner)]
+    puts [format "%-6s spread   %7.1f ps  (limit %.0f ps)" $corner $spread_ps $limit_ps]
+    if {$spread_ps > $limit_ps} {
+        incr failures
+    }
+}
+report_clock_skew -digits 1
+
+if {$failures} {
+    puts "clock_skew: FAIL spread over $limit_ps ps at $failures corners"
+    exit 1
+}
+puts "clock_skew: pass"
