@@ -23,7 +23,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS) \
              WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place cts grt route final gds check-floorplan check-scan utilization clean FORCE \
-        check-scan-final clock-skew vt-share scan-sim reset-x-sim reset-x-sim-netlist signoff
+        check-scan-final clock-skew vt-share scan-sim reset-x-sim reset-x-sim-netlist signoff views
 all: place
 
 # ------------------------------------------------------------------------------
@@ -39,7 +39,7 @@ FLOORPLAN_INPUTS := flow/config.mk flow/constraints/func.sdc flow/floorplan.tcl 
                     flow/pdn.tcl flow/layer_rc.tcl flow/scan_replace.tcl
 PLACE_INPUTS     := flow/config.mk flow/layer_rc.tcl flow/scan_stitch.tcl
 CTS_INPUTS       := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/constraints/func.sdc
-GRT_INPUTS       := flow/config.mk
+GRT_INPUTS       := flow/config.mk flow/pre_grt.tcl flow/constraints/func.sdc
 ROUTE_INPUTS     := flow/config.mk
 FINAL_INPUTS     := flow/config.mk
 GDS_INPUTS       := flow/config.mk
@@ -89,6 +89,24 @@ utilization: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/utilization.tcl ODB_FILE=$(RESULTS)/3_place.odb
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+VIEWS := $(WORK)/views
+
+views: gds
+	@mkdir -p $(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=slow \
+	    ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl CORNERS=fast \
+	    ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/comber_dwu.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/comber_dwu.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/comber_dwu.spef
+	cp flow/constraints/func.sdc $(VIEWS)/comber_dwu_func.sdc
+	cp flow/constraints/shift.sdc $(VIEWS)/comber_dwu_shift.sdc
+
+# ------------------------------------------------------------------------------
 # Own checks on the final layout
 # ------------------------------------------------------------------------------
 
@@ -106,7 +124,7 @@ vt-share: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/vt_share.tcl ODB_FILE=$(FINAL_ODB)
 
 scan-sim: final
-	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift_sim.tcl -netlist $(FINAL_V)
+	FLOW_HOME=$(FLOW_HOME) tclsh scripts/scan_shift_sim.tcl $(FINAL_V) $(FINAL_ODB)
 
 reset-x-sim:
 	tclsh scripts/reset_x_sim.tcl
@@ -131,11 +149,11 @@ signoff: gds
 	signoff run signoff/comber_dwu.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) \
 	    > build/checks/signoff.log 2>&1 || status=1; \
 	tail -n 1 build/checks/signoff.log; \
-	for check in $(OWN_CHECKS); do \
+	for check in views $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
-	        echo "own check $$check: pass"; \
+	        echo "$$check: pass"; \
 	    else \
-	        echo "own check $$check: FAIL (build/checks/$$check.log)"; status=1; \
+	        echo "$$check: FAIL (build/checks/$$check.log)"; status=1; \
 	    fi; \
 	done; \
 	exit $$status

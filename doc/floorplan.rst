@@ -361,14 +361,31 @@ before the drop is analysed.
 5 Clock
 =======
 
-Both clock pins enter at the north edge (section 3.2). The core_clk tree is
-planned to be built from there by the flow, with the SRAM clock pins
-disconnected before the tree is built and hung on the register tree
-afterwards. The macros are then clocked with the flops that talk to them.
-The skew within core_clk is at most 80 ps. The port budgets count from the
+Both clock pins enter at the north edge (section 3.2). A BUFx12 stands
+at each clock pin, so that the outside BUFx2 drives only the pin's own wire,
+and the flow's tree builder grows each tree from it with LVT buffers (BUFx4,
+BUFx8, BUFx12). Clock wires are estimated on M5 before routing, because the
+platform's default clock wire resistance is that of the lowest layers.
+
+The 88 clock gates of the pipeline stages are the leaves of a gate tree of
+their own, and each gate drives a subtree of 35 to 650 flops. Gates are
+clustered ten at a time within 100 um, and leaf clusters hold up to 30 sinks
+within 60 um. These two settings took the spread of the core_clk arrival at
+SS from 133 ps to 91 ps before repair (run R06).
+
+The ten SRAM clock pins are taken off the clock before the tree is built,
+because the tree builder would otherwise give them a macro tree with an
+earlier arrival than the flops. After the tree, each SRAM gets a leaf buffer
+of its own beside its clock pin, fed from the net that feeds the nearest leaf
+buffer, so the macros are clocked with the flops that talk to them.
+
+The skew within core_clk is at most 80 ps. It is measured by
+``scripts/clock_skew.tcl`` as the spread of the rising arrival over every
+register and SRAM clock pin of core_clk, each arrival taken midway between
+its early and late value, at each corner. The port budgets count from the
 mean clock arrival at the registers, and the SDC is read again once the tree
-is built, to reference each port delay to that mean before timing
-repair.
+is built (and again before global routing), to reference each port delay to
+that mean before timing repair.
 
 6 Threshold voltage
 ===================

@@ -193,10 +193,11 @@ synchronizer flops are on no chain.
 8 Hand-off
 ==========
 
-The hand-off views are to be built from the final routed database, as listed
-in the following table. The Makefile builds the flow today up to the GDS
-(``make gds``). The LEF, Liberty, SPEF and SDC views are not yet written by
-it.
+The hand-off views are built from the final routed database by ``make
+views`` into ``build/flow/views``, as listed in the following table. The
+Liberty models are written by ``scripts/write_views.tcl`` with the port
+drivers removed, so that the integrator's own drivers are not counted twice,
+and with the clock source latency at zero.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +216,8 @@ it.
    * - Netlist
      - final Verilog netlist with scan stitched
    * - SPEF
-     - parasitics extracted from the final layout, one for each corner
+     - parasitics extracted from the final layout by the flow's extractor
+       (the kit has one set of extraction rules)
    * - SDC
      - constraints of the ``func`` and ``shift`` modes
 

@@ -422,6 +422,51 @@ most of it in the carry-save multipliers of the mapping lane:
        tb/*.sv rtl/*.v tests/models/*.v
    vvp -n comber_dwu_tb.vvp +test=new_image
 
+The project's own checks beside the sign-off command are listed in the
+following table. ``make signoff`` runs all of them after the sign-off
+command, and each one fails on a missing input file or a run that does not
+reach its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+     - Passes when
+   * - ``check-floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - placed database
+     - outline, 53% +- 1% utilization with scan, macros, keep-outs, pins and
+       layers are as the floorplan document states
+   * - ``check-scan-final``
+     - ``scripts/check_scan.tcl``
+     - final database
+     - 16 chains trace from ``scan_in`` to ``scan_out`` on one clock each,
+       every scan flop is on one chain, and no chain holds a synchronizer flop
+   * - ``clock-skew``
+     - ``scripts/clock_skew.tcl``
+     - final database and SPEF
+     - the core_clk arrival over every register and SRAM clock pin spreads by
+       at most 80 ps at SS and at FF
+   * - ``vt-share``
+     - ``scripts/vt_share.tcl``
+     - final database
+     - SLVT cells are at most 35% of the standard cells, physical-only cells
+       aside
+   * - ``scan-sim``
+     - ``scripts/scan_shift_sim.tcl``
+     - final netlist
+     - a pattern shifted through every chain in shift mode comes out intact
+       after exactly as many cycles as the chain has flops
+   * - ``reset-x-sim``, ``reset-x-sim-netlist``
+     - ``scripts/reset_x_sim.tcl``
+     - RTL, final netlist
+     - in Icarus, with both resets applied for their minimum length together
+       and in either order, no control output is unknown at any clock edge
+       after the reset, and the address, pixel and read data are known
+       whenever they are valid
+
 6 Limits
 ========
 

@@ -112,3 +112,9 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets -balance_le
                           -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
                           -macro_clustering_size 10 -macro_clustering_max_diameter 100 \
                           -sink_clustering_size 30 -sink_clustering_max_diameter 60
+
+# ------------------------------------------------------------------------------
+# Global and detailed routing
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(DWU_FLOW)/pre_grt.tcl

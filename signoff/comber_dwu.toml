@@ -5,6 +5,9 @@
 include = "signoff/comber_dwu.limits.toml"
 design  = "design.json"
 
+# About 165,000 placed cells: every tool gets four times its time-out
+patience = 4
+
 # The layout stage is a variable, so that a check can be tried early on an
 # earlier database (-D layout=3_place).
 [vars]
@@ -134,3 +137,29 @@ scheme = "qualified"
 from   = ["u_cdc.access_cam", "u_cdc.access_index", "u_cdc.access_write", "u_cdc.access_wdata",
           "u_cdc.access_rdata"]
 reason = "gain access fields held for the whole four-phase handshake; taken on the synchronized request or acknowledge"
+
+# ------------------------------------------------------------------------------
+# Constant outputs and unread inputs
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every burst is 4 beats of 16 bytes, INCR, from a 64-byte aligned tile row"
+
+[[allow]]
+what   = "constant_output"
+names  = ["px_data[30]", "px_data[31]"]
+reason = "a pixel is three 10-bit channels in bits 29:0 of the word; bits 31:30 are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_rdata[30]", "axi_rdata[31]", "axi_rdata[62]", "axi_rdata[63]",
+          "axi_rdata[94]", "axi_rdata[95]", "axi_rdata[126]", "axi_rdata[127]"]
+reason = "source pixels are 30 bits in 32-bit words; the top two bits of each word carry nothing"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "the slave treats SEQ like NONSEQ, so only HTRANS[1] tells an active transfer from IDLE or BUSY"
