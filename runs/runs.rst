@@ -71,3 +71,33 @@ setup uncertainty; before the clock tree the clocks are ideal.
      - not run
      - 20,933 (152,802 cells with taps)
      - r05_placement_scan.rst
+   * - R06
+     - 02e9bc2 with tree hooks
+     - clock tree trials (scratch)
+     - -74.3 before repair
+     - -5,962 before repair
+     - -69.0 before repair
+     -
+     - not run
+     -
+     - r06_clock_tree_trials.rst
+   * - R07
+     - 776a324
+     - clock tree, global route, logic checks
+     - +0.02 (global route)
+     - 0
+     - met with 15 ps margin (global route)
+     - none
+     - not run
+     - 22,428 (166,169 cells without taps)
+     - r07_tree_and_global_route.rst
+   * - R08
+     - 776a324
+     - own checks, good and damaged inputs
+     -
+     -
+     -
+     -
+     -
+     -
+     - r08_own_checks.rst
