@@ -32,7 +32,9 @@ all: place
 
 # A stage runs again when the content of its inputs, or of an earlier stage's
 # inputs, changes. Dates are not compared, and comment lines of the settings,
-# hooks and constraints are left out.
+# hooks and constraints are left out. Each make writes its sum to a file of
+# its own first, so that two makes started side by side don't take each
+# other's half-written sums for a change.
 
 SYNTH_INPUTS     := $(VERILOG_FILES) flow/config.mk
 FLOORPLAN_INPUTS := flow/config.mk flow/constraints/func.sdc flow/floorplan.tcl flow/pins.tcl \
@@ -48,8 +50,9 @@ GDS_INPUTS       := flow/config.mk
 define stage
 $(STAMPS)/$(1).sum: $(if $(2),$(STAMPS)/$(2).sum) FORCE
 	@mkdir -p $(STAMPS)
-	@{ echo '$(ORFS_ARGS)'; cat $(if $(2),$(STAMPS)/$(2).sum) $(3); } | grep -v '^[[:space:]]*#' | sha256sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$@.$$$$$$$$; \
+	{ echo '$(ORFS_ARGS)'; cat $(if $(2),$(STAMPS)/$(2).sum) $(3); } | grep -v '^[[:space:]]*#' | sha256sum > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 
 $(STAMPS)/$(1).done: $(STAMPS)/$(1).sum $(if $(2),| $(STAMPS)/$(2).done)
 	@rm -f $$@
