@@ -3,9 +3,10 @@ Comber-DWU run table
 =====================================================================
 
 Each run that decided something is listed in the following table, newest
-last, with its record. The pictures in ``runs/images`` are generated from the
-placed database by ``scripts/layout_images.tcl`` and scaled down with
-ImageMagick's ``convert``. Timing is at the SS corner with 5% OCV and 27 ps of
+last, with its record. The placement pictures in ``runs/images`` are
+generated from the placed database by ``scripts/layout_images.tcl``, the
+final ones are the final stage's own report images, and all are scaled down
+with ImageMagick's ``convert``. Timing is at the SS corner with 5% OCV and 27 ps of
 setup uncertainty; before the clock tree the clocks are ideal.
 
 .. list-table::
@@ -101,3 +102,13 @@ setup uncertainty; before the clock tree the clocks are ideal.
      -
      -
      - r08_own_checks.rst
+   * - R09
+     - faba61d (RTL and flow of 92943f5)
+     - detailed route, final, GDS, whole sign-off, own checks
+     - -2.6 (sign-off, SS)
+     - -6.3
+     - +3.5 (sign-off, FF)
+     - none
+     - 2 router (M4 spacing); deck 0 in sampled windows
+     - 22,428 (166,270 cells)
+     - r09_first_signoff.rst

@@ -8,74 +8,82 @@ loop that steps both gain grids between frames. It is hardened as one flat
 block on ASAP7: `core_clk` at 1.1 GHz (909 ps), `fab_clk` at 400 MHz for the
 AHB-Lite configuration port, one mapping lane, ten SRAM macros.
 
-![comber_dwu after the clock tree and global route, run R07](runs/images/place_r05_small.png)
+![comber_dwu after detailed routing and fill, run R09](runs/images/final_r09_small.png)
 
-The design is **not signed off**. It has reached the clock tree and global route
-(run R07, no overflow, setup +0.02 ps at SS on global-route parasitics), and
-detailed routing converged to 2 violations but was not finished or saved in
-this session. No GDS exists yet, so the whole sign-off run and `make signoff`
-have not given a verdict. The picture is still the placed design of run R05.
+The design is **not signed off**. The first whole pass is done: the layout of
+run R09 (RTL and flow of commit 92943f5, built and checked at faba61d) is
+routed, filled and streamed to GDS, and `make signoff` ran the sign-off command
+in both modes and every own check to a verdict. The command ended
+`SIGNOFF FAIL`: 13 checks passed, 11 failed only because their pending rows
+had nothing left to cover (those rows are now removed), and six are open:
+rtl, routing, slack, clocks, electrical and record. The own skew check failed
+at 86.9 ps, and every other own check passed. Every miss is listed in
+[signoff/pending](signoff/pending) with its figure and in
+[runs/r09_first_signoff.rst](runs/r09_first_signoff.rst) with its cause.
 
 RTL freeze is declared at commit 02e9bc2 (the RTL of every layout run from
-R05 on; the RTL has not changed since). From here an RTL change needs a reason from a report, a review or a
-failing test. The first such change is already known: the carry-save
-multiplier wrapper registers constant low bits, which the `rtl` check starts
-at random (run R07). The outline at freeze is the die of 281.07 x 187.38 um
-(core 276.75 x 183.06 um), which gave 53.79% utilization with scan after
-placement in run R05.
+R05 on, R09 included). From here an RTL change needs a reason from a report,
+a review or a failing test. The outline at freeze is the die of
+281.07 x 187.38 um (core 276.75 x 183.06 um), which gave 53.79% utilization
+with scan after placement in run R05.
 
 ## Targets and results
 
-Bench figures come from the sign-off function checks on commit f3b2ec2 (the
-RTL is unchanged since), layout figures from the runs named in the table;
-runs are recorded in [runs/runs.rst](runs/runs.rst).
+Bench figures come from the sign-off run of R09, layout figures from the runs
+named in the table; runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Bit-exact output | equal to the reference model | 11 of 11 bench runs pass; also on the synthesized and global-route netlists | signoff bench, gatesim (R07) | met |
-| Throughput, sustained workload | at least 0.80 pixels a cycle | 0.8524 | bench `+test=workload` | met |
-| Latency, ray to pixel | at most 72 cycles | 58 | bench `+test=workload` | met |
-| Setup at SS, 909 ps, 5% OCV | slack at least 0 | +0.02 ps on global-route parasitics | R07 | open (not extracted) |
-| Hold at SS and FF | slack at least 0 | met with a 15 ps margin on global-route parasitics | R07 | open (not extracted) |
-| Skew within core_clk | at most 80 ps | 92.8 ps spread at SS, 56.4 ps at FF | R07, `scripts/clock_skew.tcl` on placement estimates | missed |
-| Placed cells | about 50,000 | 166,169 without taps after repair (151,520 synthesized) | R07 | missed |
-| Utilization | 53% at placement, scan in | 53.79% placed; 56.7% after the tree and repair | R05, R07 | met at placement |
+| Bit-exact output | equal to the reference model | 11 of 11 bench runs pass, also on the synthesized and final netlists from four start states | R09, signoff bench and gatesim | met |
+| Throughput, sustained workload | at least 0.80 pixels a cycle | 0.8524 | R09, bench `+test=workload` | met |
+| Latency, ray to pixel | at most 72 cycles | 58 | R09, bench `+test=workload` | met |
+| Setup at SS, 909 ps, 5% OCV | slack at least 0 | -2.6 ps, 5 endpoints, TNS -6.3 ps | R09, signoff slack | missed |
+| Hold at SS, TT and FF | slack at least 0 | +3.5 ps (FF) | R09, signoff slack | met |
+| Skew within core_clk | at most 80 ps | 86.9 ps spread at SS, 50.0 ps at FF | R09, `scripts/clock_skew.tcl` on the final SPEF | missed |
+| Clock-pin slew at TT | at most 60 ps | 76.5 ps, 118 of 18,608 pins | R09, signoff clocks | missed |
+| Slew and capacitance | Liberty's limits | 5 pins at FF up to 325.8 ps against 320 ps | R09, signoff electrical | missed |
+| Placed cells | about 50,000 | 166,270 (151,523 synthesized) | R09 | missed |
+| Utilization | 53% at placement, scan in | 53.79% placed; 57.1% final | R05, R09 | met at placement |
 | Outline | 3:2, south edge long | 281.07 x 187.38 um die | `flow/config.mk` | met |
-| Signal layers | M1 to M7 | M2 to M7, M7 at 0.05% in global route | R07 | open (not routed) |
-| Static IR drop | at most 3% per rail | not run | | open |
-| SLVT share | at most 35% of cells | 4.26% | R07, `scripts/vt_share.tcl` | met before routing |
-| Scan chains | 16, shifting in shift mode | 16 chains, 18,580 flops shift intact on the global-route netlist | R07, R08 | met before routing |
-| Control outputs after reset | never unknown | known in all three reset orders, RTL and synthesized netlist | R08, `scripts/reset_x_sim.tcl` | met |
-| Equivalence, structure, crossings | proved, clean | pass on the global-route netlist | R07 | met before routing |
-| Netlist against RTL | proved or matched over random runs | 48 registers differ from random starts | R07 | open |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | signoff mutants | met |
-| Coverage | 90% of lines and branches | passes | signoff coverage | met |
-| DRC, LVS | no error beyond a stock block's | not run | | open |
+| Signal layers | M1 to M7 | M2 to M7, 280 um on M7 | R09, signoff routing | met |
+| Routing rules | no violation | 2 M4 spacing violations at the gain macros | R09, signoff routing | missed |
+| Static IR drop | at most 3% per rail | 1.44% VDD, 1.56% VSS | R09, signoff ir | met |
+| Power at TT on the workload | (recorded) | 104.7 mW, 56.9 mW of it in the macros | R09, signoff power | recorded |
+| SLVT share | at most 35% of cells | 4.26% | R09, `scripts/vt_share.tcl` | met |
+| Scan chains | 16, shifting in shift mode | 16 chains, 18,580 flops shift intact on the final netlist | R09, `scripts/scan_shift_sim.tcl` | met |
+| Control outputs after reset | never unknown | known in all three reset orders, RTL and final netlist | R09, `scripts/reset_x_sim.tcl` | met |
+| Equivalence, structure, crossings | proved, clean | pass on the final netlist | R09 | met |
+| Netlist against RTL | proved or matched over random runs | 48 registers differ | R09, signoff rtl | missed |
+| DRC | no error beyond a stock block's | 0 in the 111 of 551 windows that the deck ran on | R09, signoff drc | met (sampled) |
+| LVS | every pin on its net | 0 shorts, 0 opens, traced from the GDS | R09, signoff lvs | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R09, signoff mutants | met |
+| Coverage | 90% of lines and branches | 97.8% and 96.7% | R09, signoff coverage | met |
 
 The SRAM timing views are typical-only abstracts, so every timing figure that
 passes through a macro is an estimate.
 
 ## What is open
 
-- Detailed routing of the R07 database took about three hours on 8 threads
-  and 45 GB (37,777 violations after the first pass, 2 from iteration 7 on),
-  and the session ended before it was saved. `make route` from the saved
-  global route is the next step, then `make signoff`. No GDS, extracted
-  timing, IR drop, DRC or LVS figure exists yet.
-- `make signoff` has not been run end to end from a clean checkout.
-- The core_clk spread is 92.8 ps against 80 ps (R06, R07). The latest sink
-  is the west gain macro behind its own leaf buffer and the earliest a
-  corrector register behind a clock gate.
-- The `rtl` check finds 48 registers that differ from random starts. They sit
-  behind register bits that are constant in operation and that synthesis
-  removes, mostly the low sum bits of the carry-save multipliers (R07). The
-  fix is an RTL change with this reason: the multiplier wrapper is to
-  register only the bits that can change.
-- The RTL is about three times the planned size (151,520 synthesized cells
+- rtl: synthesis removes register bits that are constant or unused after the
+  first clock (mostly low carry-save bits of the multipliers), and the check
+  starts their RTL copies at zero. The fix is in the RTL.
+- routing and slack: the gain macros sit flush on the tile row, and the wire
+  from their lowest pin runs along the tile macro's M4 blockage. The same net
+  carries the worst setup path.
+- clocks and skew: the leaf nets behind the tile entry gates are too long
+  for the clock slew limit, and the branches behind clock gates are balanced
+  only coarsely by the tree builder.
+- electrical: five loads of one long net miss the FF slew limit, and
+  `scan_in[1]` has no port buffer.
+- record: runs/signoff.csv is written once a layout's figures will stand.
+- `make signoff` ran on a clean tree with the build folder of R07, whose
+  stages were up to date. A rebuild from an empty build folder takes about
+  seven hours here and was not run.
+- The RTL is about three times the planned size (151,523 synthesized cells
   against about 50,000), mainly in the ray generator, the lens mapper and
-  the corrector's corner caches. It stays under the 1.5 times the ceiling of
-  100,000 that sign-off allows, but the area of the core and the run times
-  follow it.
+  the corrector's corner caches. Sign-off's size check passes (141,259 cells
+  without buffers and ties, at most 150,000), but the core area and the run
+  times follow it. Detailed routing alone took 3 h 38 min at 46.5 GB.
 - Hold repair on the scan shift paths added about 15,900 buffers (R07).
 - `LANES = 2` is not implemented. The top has the parameter, and any value
   other than 1 stops elaboration.
