@@ -218,8 +218,9 @@ denotes ``a`` integer and ``b`` fraction bits.
 Each multiply is split over two cycles (``dwu_geo_mult``). The first forms
 the partial products, with any addend and rounding constant as extra rows,
 and reduces them in a carry-save tree to a sum and carry pair. The second adds
-the pair. No cycle holds more than one carry-propagate addition and a
-multiplexer. The stages are listed in the following table.
+the pair. Carry bits that the tree can never set, and sum bits below them
+that the second cycle never reads, are not registered. No cycle holds more
+than one carry-propagate addition and a multiplexer. The stages are listed in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -134,11 +134,11 @@ module dwu_lens_map (
     wire [33:0] square_y_carry;
     wire [33:0] square_z_carry;
 
-    dwu_geo_mult #(.A_W(17), .B_W(17), .P_W(34)) u_square_x (
+    dwu_geo_mult #(.A_W(17), .B_W(17), .P_W(34), .ADDEND_LSB(7), .READ_LSB(8)) u_square_x (
         .clk(stage_clk[1]), .a(ray_x), .b(ray_x), .addend(34'sh80), .sum(square_x_save), .carry(square_x_carry));
-    dwu_geo_mult #(.A_W(17), .B_W(17), .P_W(34)) u_square_y (
+    dwu_geo_mult #(.A_W(17), .B_W(17), .P_W(34), .ADDEND_LSB(7), .READ_LSB(8)) u_square_y (
         .clk(stage_clk[1]), .a(ray_y), .b(ray_y), .addend(34'sh80), .sum(square_y_save), .carry(square_y_carry));
-    dwu_geo_mult #(.A_W(17), .B_W(17), .P_W(34)) u_square_z (
+    dwu_geo_mult #(.A_W(17), .B_W(17), .P_W(34), .ADDEND_LSB(7), .READ_LSB(8)) u_square_z (
         .clk(stage_clk[1]), .a(ray_z), .b(ray_z), .addend(34'sh80), .sum(square_z_save), .carry(square_z_carry));
 
     wire signed [33:0] square_x_sum = square_x_save + square_x_carry;
@@ -208,21 +208,21 @@ module dwu_lens_map (
     wire [41:0] unit_z_save;
     wire [41:0] unit_z_carry;
 
-    dwu_geo_mult #(.A_W(17), .B_W(14), .P_W(41)) u_unit_square (
+    dwu_geo_mult #(.A_W(17), .B_W(14), .P_W(41), .ADDEND_LSB(13), .READ_LSB(19)) u_unit_square (
         .clk(stage_clk[5]), .a({1'b0, square_4[25:10]}), .b(excess_4), .addend({1'b0, square_4, 14'h2000}),
         .sum(unit_square_save), .carry(unit_square_carry));
-    dwu_geo_mult #(.A_W(17), .B_W(13), .P_W(42)) u_unit_z (
+    dwu_geo_mult #(.A_W(17), .B_W(13), .P_W(42), .ADDEND_LSB(23), .READ_LSB(24)) u_unit_z (
         .clk(stage_clk[5]), .a(ray_z_4), .b(half_4), .addend({ray_z_4[16], ray_z_4, 24'h800000}),
         .sum(unit_z_save), .carry(unit_z_carry));
 
     wire signed [40:0] unit_square_sum = unit_square_save + unit_square_carry;
     wire signed [41:0] unit_z_sum      = unit_z_save + unit_z_carry;
 
-    reg        [26:0] unit_square;
+    reg        [26:5] unit_square;
     reg signed [17:0] unit_z;
 
     always @(posedge stage_clk[6]) begin
-        unit_square <= unit_square_sum[40:14];
+        unit_square <= unit_square_sum[40:19];
         unit_z      <= unit_z_sum[41:24];
     end
 
@@ -230,8 +230,8 @@ module dwu_lens_map (
     // Stage 7: cone selection and table addresses
     // ------------------------------------------------------------------------
 
-    wire rsqrt_high = unit_square >= 27'h1000000;
-    wire rsqrt_low  = unit_square < 27'h0C00000;
+    wire rsqrt_high = unit_square[26:24] != 3'd0;
+    wire rsqrt_low  = unit_square[26:22] < 5'd3;
 
     reg        inner_7;
     reg        negative_7;
@@ -315,16 +315,18 @@ module dwu_lens_map (
     wire [31:0] rsqrt_save;
     wire [31:0] rsqrt_carry;
 
-    dwu_geo_mult #(.A_W(13), .B_W(10), .P_W(28)) u_asin_mult (
+    dwu_geo_mult #(.A_W(13), .B_W(10), .P_W(28), .ADDEND_LSB(8), .READ_LSB(9)) u_asin_mult (
         .clk(stage_clk[9]), .a(asin_step_8), .b({1'b0, asin_fraction_8}), .addend({1'b0, asin_base_8, 9'h100}),
         .sum(asin_save), .carry(asin_carry));
-    dwu_geo_mult #(.A_W(11), .B_W(13), .P_W(28)) u_theta_sq_mult (
+    dwu_geo_mult #(.A_W(11), .B_W(13), .P_W(28), .ADDEND_LSB(11), .READ_LSB(12)) u_theta_sq_mult (
         .clk(stage_clk[9]), .a(theta_sq_step_8), .b({1'b0, theta_fraction_8}), .addend({1'b0, theta_sq_base_8, 12'h800}),
         .sum(theta_sq_save), .carry(theta_sq_carry));
-    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(32)) u_theta_rho_mult (
+    // Every ratio step in the table is positive, so this product is formed
+    // unsigned. The signed form leaves a sum bit that is always one.
+    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(32), .SIGNED(0), .ADDEND_LSB(12), .READ_LSB(14)) u_theta_rho_mult (
         .clk(stage_clk[9]), .a(theta_rho_step_8), .b({1'b0, theta_fraction_8}), .addend({1'b0, theta_rho_base_8, 12'h000}),
         .sum(theta_rho_save), .carry(theta_rho_carry));
-    dwu_geo_mult #(.A_W(12), .B_W(13), .P_W(32)) u_rsqrt_mult (
+    dwu_geo_mult #(.A_W(12), .B_W(13), .P_W(32), .ADDEND_LSB(11), .READ_LSB(12)) u_rsqrt_mult (
         .clk(stage_clk[9]), .a(rsqrt_step_8), .b({1'b0, rsqrt_fraction_8}), .addend({1'b0, rsqrt_base_8, 12'h800}),
         .sum(rsqrt_save), .carry(rsqrt_carry));
 
@@ -384,10 +386,10 @@ module dwu_lens_map (
     wire [40:0] outer_rho_save;
     wire [40:0] outer_rho_carry;
 
-    dwu_geo_mult #(.A_W(21), .B_W(21), .P_W(42)) u_outer_sq (
+    dwu_geo_mult #(.A_W(21), .B_W(21), .P_W(42), .ADDEND_LSB(21), .READ_LSB(22)) u_outer_sq (
         .clk(stage_clk[12]), .a({1'b0, theta_11}), .b({1'b0, theta_11}), .addend(42'sh200000),
         .sum(outer_sq_save), .carry(outer_sq_carry));
-    dwu_geo_mult #(.A_W(21), .B_W(20), .P_W(41)) u_outer_rho (
+    dwu_geo_mult #(.A_W(21), .B_W(20), .P_W(41), .ADDEND_LSB(19), .READ_LSB(20)) u_outer_rho (
         .clk(stage_clk[12]), .a({1'b0, theta_11}), .b({1'b0, reciprocal_11}), .addend(41'sh80000),
         .sum(outer_rho_save), .carry(outer_rho_carry));
 
@@ -436,10 +438,10 @@ module dwu_lens_map (
     wire [42:0] ratio_save;
     wire [42:0] ratio_carry;
 
-    dwu_geo_mult #(.A_W(24), .B_W(18), .P_W(43)) u_horner1 (
+    dwu_geo_mult #(.A_W(24), .B_W(18), .P_W(43), .ADDEND_LSB(13), .READ_LSB(14)) u_horner1 (
         .clk(stage_clk[14]), .a(k7), .b({1'b0, theta_sq_13}), .addend({{5{k5[23]}}, k5, 14'h2000}),
         .sum(horner1_save), .carry(horner1_carry));
-    dwu_geo_mult #(.A_W(19), .B_W(13), .P_W(43)) u_ratio (
+    dwu_geo_mult #(.A_W(19), .B_W(13), .P_W(43), .ADDEND_LSB(23), .READ_LSB(24)) u_ratio (
         .clk(stage_clk[14]), .a({1'b0, unit_ratio_13}), .b(half_13), .addend({1'b0, unit_ratio_13, 24'h800000}),
         .sum(ratio_save), .carry(ratio_carry));
 
@@ -475,13 +477,13 @@ module dwu_lens_map (
     wire [35:0] scaled_y_save;
     wire [35:0] scaled_y_carry;
 
-    dwu_geo_mult #(.A_W(24), .B_W(18), .P_W(43)) u_horner2 (
+    dwu_geo_mult #(.A_W(24), .B_W(18), .P_W(43), .ADDEND_LSB(13), .READ_LSB(14)) u_horner2 (
         .clk(stage_clk[16]), .a(horner1_15), .b({1'b0, theta_sq_15}), .addend({{5{k3_15[23]}}, k3_15, 14'h2000}),
         .sum(horner2_save), .carry(horner2_carry));
-    dwu_geo_mult #(.A_W(17), .B_W(19), .P_W(36)) u_scaled_x (
+    dwu_geo_mult #(.A_W(17), .B_W(19), .P_W(36), .ADDEND_LSB(15), .READ_LSB(16)) u_scaled_x (
         .clk(stage_clk[16]), .a(ray_x_15), .b({1'b0, ratio_15}), .addend(36'sh8000),
         .sum(scaled_x_save), .carry(scaled_x_carry));
-    dwu_geo_mult #(.A_W(17), .B_W(19), .P_W(36)) u_scaled_y (
+    dwu_geo_mult #(.A_W(17), .B_W(19), .P_W(36), .ADDEND_LSB(15), .READ_LSB(16)) u_scaled_y (
         .clk(stage_clk[16]), .a(ray_y_15), .b({1'b0, ratio_15}), .addend(36'sh8000),
         .sum(scaled_y_save), .carry(scaled_y_carry));
 
@@ -516,7 +518,7 @@ module dwu_lens_map (
     wire [42:0] horner3_save;
     wire [42:0] horner3_carry;
 
-    dwu_geo_mult #(.A_W(24), .B_W(18), .P_W(43)) u_horner3 (
+    dwu_geo_mult #(.A_W(24), .B_W(18), .P_W(43), .ADDEND_LSB(13), .READ_LSB(14)) u_horner3 (
         .clk(stage_clk[18]), .a(horner2_17), .b({1'b0, theta_sq_17}), .addend({{5{k1_17[23]}}, k1_17, 14'h2000}),
         .sum(horner3_save), .carry(horner3_carry));
 
@@ -552,10 +554,10 @@ module dwu_lens_map (
     wire [42:0] source_y_save;
     wire [42:0] source_y_carry;
 
-    dwu_geo_mult #(.A_W(24), .B_W(19), .P_W(43)) u_source_x (
+    dwu_geo_mult #(.A_W(24), .B_W(19), .P_W(43), .ADDEND_LSB(22), .READ_LSB(23)) u_source_x (
         .clk(stage_clk[20]), .a(gain_19), .b(scaled_x_19), .addend({3'd0, centre_19[15:0], 2'b01, 22'd0}),
         .sum(source_x_save), .carry(source_x_carry));
-    dwu_geo_mult #(.A_W(24), .B_W(19), .P_W(43)) u_source_y (
+    dwu_geo_mult #(.A_W(24), .B_W(19), .P_W(43), .ADDEND_LSB(22), .READ_LSB(23)) u_source_y (
         .clk(stage_clk[20]), .a(gain_19), .b(scaled_y_19), .addend({3'd0, centre_19[31:16], 2'b01, 22'd0}),
         .sum(source_y_save), .carry(source_y_carry));
 

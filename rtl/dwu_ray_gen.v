@@ -95,19 +95,24 @@ module dwu_ray_gen (
     wire [13:0] col_odd = {wk_col, 1'b1};
     wire [12:0] row_odd = {wk_row, 1'b1};
 
-    reg [26:0] col_partial;
-    reg [25:0] row_partial;
-    reg [10:0] blend_position;
+    // Bit 0 of the products and of the blend position is always set, so it
+    // is not registered.
+    wire [26:0] col_product = col_odd + (col_odd << 4) + (col_odd << 8) + (col_odd << 12);
+    wire [25:0] row_product = row_odd + (row_odd << 4) + (row_odd << 8) + (row_odd << 12);
+
+    reg [26:1] col_partial;
+    reg [25:1] row_partial;
+    reg [9:1]  blend_position;
     reg [6:0]  segment_above;
 
-    wire [10:0] blend_left  = {seam0[9:0], 1'b0} - {wk_col[9:0], 1'b0} + 11'd459;
-    wire [10:0] blend_right = {wk_col[9:0], 1'b0} - {seam1[9:0], 1'b0} + 11'd461;
+    wire [9:0] blend_left  = {seam0[8:0], 1'b0} - {wk_col[8:0], 1'b0} + 10'd459;
+    wire [9:0] blend_right = {wk_col[8:0], 1'b0} - {seam1[8:0], 1'b0} + 10'd461;
 
     always @(posedge stage_clk[1]) begin
         info_1        <= wk_info;
-        col_partial    <= col_odd + (col_odd << 4) + (col_odd << 8) + (col_odd << 12);
-        row_partial    <= row_odd + (row_odd << 4) + (row_odd << 8) + (row_odd << 12);
-        blend_position <= wk_info[13] ? blend_right : blend_left;
+        col_partial    <= col_product[26:1];
+        row_partial    <= row_product[25:1];
+        blend_position <= wk_info[13] ? blend_right[9:1] : blend_left[9:1];
         segment_above  <= {wk_row >= 12'd3360, wk_row >= 12'd2880, wk_row >= 12'd2400, wk_row >= 12'd1920,
                            wk_row >= 12'd1440, wk_row >= 12'd960, wk_row >= 12'd480};
     end
@@ -116,25 +121,29 @@ module dwu_ray_gen (
     // Stage 2: phases, blend partial sums, segment index
     // ------------------------------------------------------------------------
 
-    wire [41:0] col_phase_full = {15'd0, col_partial} + {col_partial, 16'd0};
-    wire [41:0] row_phase_full = {16'd0, row_partial} + {row_partial, 16'd0};
+    wire [41:0] col_phase_full = {15'd0, col_partial, 1'b1} + {col_partial, 1'b1, 16'd0};
+    wire [41:0] row_phase_full = {16'd0, row_partial, 1'b1} + {row_partial, 1'b1, 16'd0};
 
     reg [21:0] longitude;
     reg [21:0] colatitude;
-    reg [21:0] blend_upper;
-    reg [21:0] blend_lower;
+    reg [21:8] blend_upper;
+    reg [16:7] blend_lower;
     reg [2:0]  segment_row;
 
     // 2280 = 2^11 + 2^7 + 2^6 + 2^5 + 2^3, the B weight step of 32/460
-    // per column in units of 2^-16.
-    wire [9:0] blend_m = blend_position[9:0];
+    // per column in units of 2^-16. With blend_m odd, bits 6:0 of the upper
+    // term are zero and its bit 7 is one, so the low bits of the lower term
+    // never carry and neither term keeps them.
+    wire [9:0]  blend_m           = {blend_position, 1'b1};
+    wire [21:0] blend_upper_value = ({12'd0, blend_m} << 11) + ({12'd0, blend_m} << 7) + 22'd32768;
+    wire [21:0] blend_lower_value = ({12'd0, blend_m} << 6) + ({12'd0, blend_m} << 5) + ({12'd0, blend_m} << 3);
 
     always @(posedge stage_clk[2]) begin
         info_2     <= info_1;
         longitude   <= col_phase_full[41:20] ^ 22'h200000;
         colatitude  <= row_phase_full[41:20];
-        blend_upper <= ({12'd0, blend_m} << 11) + ({12'd0, blend_m} << 7) + 22'd32768;
-        blend_lower <= ({12'd0, blend_m} << 6) + ({12'd0, blend_m} << 5) + ({12'd0, blend_m} << 3);
+        blend_upper <= blend_upper_value[21:8];
+        blend_lower <= blend_lower_value[16:7];
         segment_row <= segment_above[0] + segment_above[1] + segment_above[2] + segment_above[3]
                      + segment_above[4] + segment_above[5] + segment_above[6];
     end
@@ -172,7 +181,7 @@ module dwu_ray_gen (
     dwu_sine_rom u_sin_col (.address({sin_col_neg, sin_col_arg[19:14]}), .base(sin_col_base), .step(sin_col_step));
     dwu_sine_rom u_cos_col (.address({cos_col_neg, cos_col_arg[19:14]}), .base(cos_col_base), .step(cos_col_step));
 
-    wire [21:0] blend_sum = blend_upper + blend_lower;
+    wire [21:7] blend_sum = {blend_upper, 1'b1} + {5'd0, blend_lower};
     wire [5:0]  blend_weight = info_2[2] ? blend_sum[21:16] : 6'd0;
     wire [2:0]  segment_low = info_2[2] ? segment_row : 3'd0;
 
@@ -218,16 +227,16 @@ module dwu_ray_gen (
     wire [30:0] sin_col_carry;
     wire [30:0] cos_col_carry;
 
-    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(31)) u_sin_lon_mult (
+    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(31), .ADDEND_LSB(11), .READ_LSB(12)) u_sin_lon_mult (
         .clk(stage_clk[4]), .a(sin_lon_s), .b({1'b0, sin_lon_f}), .addend({sin_lon_b[17], sin_lon_b, 12'h800}),
         .sum(sin_lon_save), .carry(sin_lon_carry));
-    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(31)) u_cos_lon_mult (
+    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(31), .ADDEND_LSB(11), .READ_LSB(12)) u_cos_lon_mult (
         .clk(stage_clk[4]), .a(cos_lon_s), .b({1'b0, cos_lon_f}), .addend({cos_lon_b[17], cos_lon_b, 12'h800}),
         .sum(cos_lon_save), .carry(cos_lon_carry));
-    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(31)) u_sin_col_mult (
+    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(31), .ADDEND_LSB(11), .READ_LSB(12)) u_sin_col_mult (
         .clk(stage_clk[4]), .a(sin_col_s), .b({1'b0, sin_col_f}), .addend({sin_col_b[17], sin_col_b, 12'h800}),
         .sum(sin_col_save), .carry(sin_col_carry));
-    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(31)) u_cos_col_mult (
+    dwu_geo_mult #(.A_W(13), .B_W(13), .P_W(31), .ADDEND_LSB(11), .READ_LSB(12)) u_cos_col_mult (
         .clk(stage_clk[4]), .a(cos_col_s), .b({1'b0, cos_col_f}), .addend({cos_col_b[17], cos_col_b, 12'h800}),
         .sum(cos_col_save), .carry(cos_col_carry));
 
@@ -262,10 +271,10 @@ module dwu_ray_gen (
     wire [35:0] ray_x_carry;
     wire [35:0] ray_z_carry;
 
-    dwu_geo_mult #(.A_W(18), .B_W(18), .P_W(36)) u_ray_x_mult (
+    dwu_geo_mult #(.A_W(18), .B_W(18), .P_W(36), .ADDEND_LSB(17), .READ_LSB(18)) u_ray_x_mult (
         .clk(stage_clk[6]), .a(sin_col), .b(sin_lon), .addend(36'sh20000),
         .sum(ray_x_save), .carry(ray_x_carry));
-    dwu_geo_mult #(.A_W(18), .B_W(18), .P_W(36)) u_ray_z_mult (
+    dwu_geo_mult #(.A_W(18), .B_W(18), .P_W(36), .ADDEND_LSB(17), .READ_LSB(18)) u_ray_z_mult (
         .clk(stage_clk[6]), .a(sin_col), .b(cos_lon), .addend(36'sh20000),
         .sum(ray_z_save), .carry(ray_z_carry));
 
@@ -305,7 +314,7 @@ module dwu_ray_gen (
 
     generate
         for (g = 0; g < 9; g = g + 1) begin : term
-            dwu_geo_mult #(.A_W(18), .B_W(17), .P_W(37)) u_mult (
+            dwu_geo_mult #(.A_W(18), .B_W(17), .P_W(37), .ADDEND_LSB(15)) u_mult (
                 .clk(stage_clk[8]), .a(matrix[g*18 +: 18]), .b(world[(g % 3)*17 +: 17]),
                 .addend((g % 3 == 0) ? 37'sh8000 : 37'sh0),
                 .sum(term_save[g*37 +: 37]), .carry(term_carry[g*37 +: 37]));
@@ -338,15 +347,17 @@ module dwu_ray_gen (
             wire [36:0] last_sum     = third_sum ^ third_carry ^ second_carry;
             wire [36:0] last_carry   = ((third_sum & third_carry) | (third_sum & second_carry) | (third_carry & second_carry)) << 1;
 
-            reg [36:0] row_save;
-            reg [36:0] row_carry;
+            // Bits 1:0 of the carry word are always zero, so the sum word's
+            // bits there reach no bit that is read.
+            reg [36:2] row_save;
+            reg [36:2] row_carry;
 
             always @(posedge stage_clk[9]) begin
-                row_save  <= last_sum;
-                row_carry <= last_carry;
+                row_save  <= last_sum[36:2];
+                row_carry <= last_carry[36:2];
             end
 
-            wire [36:0] total    = row_save + row_carry;
+            wire [36:2] total    = row_save + row_carry;
             wire        overflow = total[36:32] != {5{total[32]}};
 
             reg [16:0] value;

@@ -163,26 +163,3 @@ reason = "source pixels are 30 bits in 32-bit words; the top two bits of each wo
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "the slave treats SEQ like NONSEQ, so only HTRANS[1] tells an active transfer from IDLE or BUSY"
-
-# ------------------------------------------------------------------------------
-# Registers that synthesis removes
-# ------------------------------------------------------------------------------
-
-# Bits of these registers take a constant in every cycle after the first, so
-# synthesis replaces them by the constant (199 bits, run R07). Most are low
-# bits of the carry-save words behind the multipliers. What they feed rests
-# on the random runs.
-[[retimed]]
-registers = ["u_lens_map.asin_save", "u_lens_map.horner1_save", "u_lens_map.horner2_save",
-             "u_lens_map.horner3_save", "u_lens_map.outer_rho_save", "u_lens_map.outer_sq_save",
-             "u_lens_map.ratio_save", "u_lens_map.rsqrt_save", "u_lens_map.scaled_x_save",
-             "u_lens_map.scaled_y_save", "u_lens_map.source_x_save", "u_lens_map.source_y_save",
-             "u_lens_map.square_x_save", "u_lens_map.square_y_save", "u_lens_map.square_z_save",
-             "u_lens_map.theta_rho_save", "u_lens_map.theta_sq_save", "u_lens_map.u_unit_square.sum",
-             "u_lens_map.u_unit_z.sum", "u_lens_map.unit_square",
-             "u_ray_gen.axis[0].row_save", "u_ray_gen.axis[1].row_save", "u_ray_gen.axis[2].row_save",
-             "u_ray_gen.blend_lower", "u_ray_gen.blend_m", "u_ray_gen.blend_upper",
-             "u_ray_gen.col_partial", "u_ray_gen.row_partial",
-             "u_ray_gen.cos_col_save", "u_ray_gen.cos_lon_save", "u_ray_gen.sin_col_save",
-             "u_ray_gen.sin_lon_save", "u_ray_gen.ray_x_save", "u_ray_gen.ray_z_save"]
-reason    = "constant register bits, mostly the low sum bits of carry-save multipliers, are replaced by their constant in synthesis"
