@@ -180,9 +180,11 @@ standard cell row is placed.
 2.3 Gain macros and logic regions
 ---------------------------------
 
-The two gain-grid macros sit flush with the west and east core edges directly
-north of the tile row, with their pins facing the centre: camera A's in the
-west (MY), camera B's in the east (R0). The logic has no fences. The timing-
+The two gain-grid macros sit flush with the west and east core edges,
+2.16 um north of the tile row, with their pins facing the centre: camera A's
+in the west (MY), camera B's in the east (R0). The gap keeps the wire from
+the lowest gain macro pin, 48 nm above the macro's edge, clear of the tile
+macro's M4 blockage, which it broke when the macros touched (run R09). The logic has no fences. The timing-
 and routability-driven global placer is expected to draw it into the
 following regions along the data flow:
 
@@ -378,6 +380,24 @@ because the tree builder would otherwise give them a macro tree with an
 earlier arrival than the flops. After the tree, each SRAM gets a leaf buffer
 of its own beside its clock pin, fed from the net that feeds the nearest leaf
 buffer, so the macros are clocked with the flops that talk to them.
+
+Leaf buffers behind the tile buffer's entry gates drive 8 to 15 flops
+spread over up to 40 x 28 um around the tile banks. Routed, their clock-pin
+slew reached 77 ps at TT in run R09, against 60 ps allowed. After the tree,
+each leaf net whose estimated sink slew at SS exceeds 40 ps is therefore
+split in two along its longer side, and a copy of its buffer drives the far
+half. Up to two passes are made.
+
+The tree builder balances the gated branches against each other only
+coarsely. In the routed run R09 the mean arrivals of the 88 branches at SS
+lay 70 ps apart, and the earliest gated registers came 87 ps before the
+latest sink. Before timing repair, a BUFx2 is therefore inserted ahead of
+the clock pin of each gate whose earliest register lies more than 68 ps
+before the latest core_clk sink, provided that its latest register stays
+20 ps inside. Up to three passes are made. Tried on the tree of run R07
+with placement estimates, the two steps split 95 leaf nets and added nine
+delay buffers, the worst clock-pin slew at SS fell from 85.5 ps to 43.7 ps,
+and the spread from 92.8 ps to 68.0 ps.
 
 The skew within core_clk is at most 80 ps. It is measured by
 ``scripts/clock_skew.tcl`` as the spread of the rising arrival over every

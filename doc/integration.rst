@@ -188,7 +188,9 @@ fab_clk chain, which therefore sets the shift length. The kit's scan flop has
 only an inverted output, so every stage inverts: a bit reaches
 ``scan_out[i]`` after N shifts, inverted when the chain length N is odd. The
 chain order is written by the flow to ``scan_chains.txt`` in its reports. The
-synchronizer flops are on no chain.
+synchronizer flops are on no chain. Each ``scan_in`` pin drives a BUFx2 just
+inside the core, as every other input does, and each ``scan_out`` pin is
+driven by a BUFx2.
 
 8 Hand-off
 ==========

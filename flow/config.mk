@@ -96,6 +96,12 @@ export POST_GLOBAL_PLACE_TCL = $(DWU_FLOW)/scan_stitch.tcl
 
 export HOLD_SLACK_MARGIN = 15
 
+# Routing took 2.6 ps of setup slack and raised five FF-corner slews just
+# over the 320 ps Liberty limit that placement estimates had met (run R09),
+# so repair aims 10 ps and 20% inside them
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN      = 20
+
 # The stock metrics take a quarter of an hour a stage at this size; the
 # project's hooks print the slack and skew it needs instead.
 export SKIP_REPORT_METRICS = 1

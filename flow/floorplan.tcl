@@ -78,9 +78,15 @@ set gain_macros [macros_of fakeram7_256x32]
 if {[llength $gain_macros] != 2} {
     error "expected 2 fakeram7_256x32 instances, found [llength $gain_macros]"
 }
-set gain_w [master_width fakeram7_256x32]
-place_macro -macro_name [lindex $gain_macros 0] -location [list $core_x0 $row_top] -orientation MY
-place_macro -macro_name [lindex $gain_macros 1] -location [list [expr {$core_x1 - $gain_w}] $row_top] -orientation R0
+# The gain macros stand 2.16 um above the tile row. Flush on it, the wire
+# from their lowest pin (rd_out[0], 48 nm above the macro edge) ran along the
+# tile macro's M4 blockage and broke the M4 spacing rule (run R09). The gap
+# is a multiple of the row height and the M4 pitch.
+set gain_w   [master_width fakeram7_256x32]
+set gain_gap 2.16
+set gain_y   [expr {$row_top + $gain_gap}]
+place_macro -macro_name [lindex $gain_macros 0] -location [list $core_x0 $gain_y] -orientation MY
+place_macro -macro_name [lindex $gain_macros 1] -location [list [expr {$core_x1 - $gain_w}] $gain_y] -orientation R0
 
 foreach name [concat $tile_macros $gain_macros] {
     [$block findInst $name] setPlacementStatus FIRM

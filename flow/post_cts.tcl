@@ -144,6 +144,222 @@ read_sdc $::env(DWU_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Leaf slew
+# ------------------------------------------------------------------------------
+
+# Leaf buffers behind the tile buffer's entry gates drive up to 15 flops
+# spread over 40 um around the macros. Routed, their clock-pin slew reached
+# 84 ps at SS and 77 ps at TT (run R09), where 60 ps at TT is allowed. Each
+# leaf net whose estimated sink slew at SS exceeds 40 ps is split in two
+# along its longer side, with a copy of its buffer driving the far half.
+set leaf_slew_ps 40.0
+
+proc dwu_sink_slews {} {
+    set slews [dict create]
+    foreach pin [all_registers -clock_pins] {
+        dict set slews [get_full_name $pin] [get_property $pin slew_max]
+    }
+    return $slews
+}
+
+set splits 0
+for {set pass 1} {$pass <= 2} {incr pass} {
+    estimate_parasitics -placement
+    set slews [dwu_sink_slews]
+    set split_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set sinks {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[dict exists $slews $name]} {
+                set worst [expr {max($worst, [dict get $slews $name])}]
+            }
+            lappend sinks $iterm
+        }
+        if {$worst > $leaf_slew_ps && [llength $sinks] >= 4} {
+            lappend split_nets [list $net $driver $sinks $worst]
+        }
+    }
+
+    foreach entry $split_nets {
+        lassign $entry net driver sinks worst
+        set buffer [$driver getInst]
+
+        # Sinks ordered along the longer side of their box
+        set places {}
+        foreach iterm $sinks {
+            lappend places [list $iterm {*}[dwu_center [[$iterm getInst] getBBox]]]
+        }
+        set xs [lmap place $places {lindex $place 1}]
+        set ys [lmap place $places {lindex $place 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set places [lsort -integer -index $axis $places]
+        set half [expr {[llength $places] / 2}]
+
+        set copy [odb::dbInst_create $block [$buffer getMaster] clksplit_$splits]
+        set copy_net [odb::dbNet_create $block clksplit_${splits}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $copy_net
+        foreach place [lrange $places $half end] {
+            [lindex $place 0] disconnect
+            [lindex $place 0] connect $copy_net
+        }
+
+        # Each buffer moves to the middle of its own half
+        foreach {item first last} [list $buffer 0 [expr {$half - 1}] $copy $half end] {
+            set part [lrange $places $first $last]
+            set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap place $part {lindex $place 1}]]] / [llength $part])}]
+            set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap place $part {lindex $place 2}]]] / [llength $part])}]
+            $item setLocation $x $y
+            $item setPlacementStatus PLACED
+        }
+        puts [format "post_cts: %s split, %d sinks, %.1f ps" [$net getName] [llength $sinks] $worst]
+        incr splits
+    }
+    if {![llength $split_nets]} {
+        break
+    }
+}
+puts "post_cts: $splits clock leaf nets split"
+global_connect
+
+# ------------------------------------------------------------------------------
+# Gated branch balance
+# ------------------------------------------------------------------------------
+
+# The tree builder balances the branches behind clock gates only coarsely.
+# After routing in run R09 their mean arrivals at SS lay 70 ps apart, and the
+# earliest gate's registers came 87 ps before the latest core_clk sink (the
+# specification allows 80). A buffer ahead of an early gate's clock pin
+# delays its whole branch, as long as the branch's last register stays
+# inside the window.
+set skew_window_ps 68.0
+set delay_cell     BUFx2_ASAP7_75t_L
+
+# Mid arrival (between early and late) of every core_clk register and SRAM
+# clock pin at the slow corner, in ps
+proc dwu_sink_arrivals {} {
+    sta::worst_slack_cmd max
+    set arrivals [dict create]
+    set period_start [[sta::find_clock core_clk] time rise]
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        set vertex [lindex [$pin vertices] 0]
+        array unset bound
+        foreach side {max min} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[regexp {^\S+ slow \S+ core_clk \^ \(clock prop\)} [$path tag]]} {
+                    set bound($side) [expr {([$path arrival] - $period_start) * 1e12}]
+                }
+            }
+            $paths finish
+        }
+        if {[info exists bound(max)] && [info exists bound(min)]} {
+            dict set arrivals [get_full_name $pin] [expr {($bound(max) + $bound(min)) / 2}]
+        }
+    }
+    if {![dict size $arrivals]} {
+        error "no core_clk arrival found at any register"
+    }
+    return $arrivals
+}
+
+# Register clock pins behind a net, through buffers only
+proc dwu_branch_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[string match BUF* [$master getName]]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            } elseif {[$master isSequential] || [$master isBlock]} {
+                lappend sinks [string map {\\ ""} "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    }
+    return $sinks
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+estimate_parasitics -placement
+set delays 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set arrivals [dwu_sink_arrivals]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set early_limit [expr {$latest - $skew_window_ps}]
+    set inserted 0
+    foreach gate $gates {
+        set gated_net [[$gate findITerm GCLK] getNet]
+        if {$gated_net eq "NULL"} {
+            continue
+        }
+        set times {}
+        foreach sink [dwu_branch_sinks $gated_net] {
+            if {[dict exists $arrivals $sink]} {
+                lappend times [dict get $arrivals $sink]
+            }
+        }
+        if {![llength $times]} {
+            continue
+        }
+        set first [tcl::mathfunc::min {*}$times]
+        set last  [tcl::mathfunc::max {*}$times]
+        if {$first >= $early_limit || $last + 20.0 > $latest} {
+            continue
+        }
+        lassign [dwu_center [$gate getBBox]] gate_x gate_y
+        set name clkdly_$delays
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins "[$gate getName]/CLK"] \
+            -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+            -buffer_name $name -net_name ${name}_net
+        set delayed_net [[$gate findITerm CLK] getNet]
+        $delayed_net setSigType CLOCK
+        puts [format "post_cts: %s ahead of %s, branch %.1f to %.1f ps, latest %.1f ps" \
+            [[[$delayed_net getFirstOutput] getInst] getName] [$gate getName] $first $last $latest]
+        incr delays
+        incr inserted
+    }
+    estimate_parasitics -placement
+    if {!$inserted} {
+        break
+    }
+}
+puts "post_cts: $delays delay buffers ahead of clock gates"
+
+global_connect
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -120,9 +120,22 @@ dict for {clock range} $domains {
 }
 
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
 dict for {index chain} $chains {
     lassign $chain clock order
-    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+
+    # The stock port buffers were inserted before the chains existed, so
+    # each scan_in gets its own buffer just inside its pin
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set buffer_x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set buffer_y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus PLACED
+    set previous [odb::dbNet_create $block "scan_in_${index}_buffered"]
+    [$buffer findITerm A] connect [$bterm getNet]
+    [$buffer findITerm Y] connect $previous
     set position 0
     foreach inst $order {
         set scan_in [$inst findITerm SI]
