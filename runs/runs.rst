@@ -112,3 +112,13 @@ setup uncertainty; before the clock tree the clocks are ideal.
      - 2 router (M4 spacing); deck 0 in sampled windows
      - 22,428 (166,270 cells)
      - r09_first_signoff.rst
+   * - R10
+     - a55d1a5 RTL, 61861c3 flow
+     - synthesis to global route, logic checks on the tree
+     - +10.0 (global route)
+     - 0
+     - met with 15 ps margin (global route)
+     - none
+     - not run
+     - (165,104 cells at global route)
+     - r10_fixes_to_global_route.rst

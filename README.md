@@ -20,12 +20,22 @@ rtl, routing, slack, clocks, electrical and record. The own skew check failed
 at 86.9 ps, and every other own check passed. Every miss is listed in
 [signoff/pending](signoff/pending) with its figure and in
 [runs/r09_first_signoff.rst](runs/r09_first_signoff.rst) with its cause.
+The figures in the table below are those of R09 unless a row says otherwise.
 
-RTL freeze is declared at commit 02e9bc2 (the RTL of every layout run from
-R05 on, R09 included). From here an RTL change needs a reason from a report,
-a review or a failing test. The outline at freeze is the die of
-281.07 x 187.38 um (core 276.75 x 183.06 um), which gave 53.79% utilization
-with scan after placement in run R05.
+The RTL and flow on main have changed since R09 to answer its misses
+(a55d1a5 for the RTL, 61861c3 for the flow). Their layout, run R10, has
+reached global route with no overflow and +10.0 ps of setup slack on
+global-route parasitics, and the core_clk spread estimated after the tree
+is 64.6 ps. Its detailed route was left running at the end of the session.
+Until R10 is finished and signed off, the R09 figures describe an older
+layout than main builds.
+
+RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
+frozen first; a55d1a5 is the one change that the rtl check of R09 called
+for, and every later RTL change needs a reason from a report, a review or a
+failing test. The outline at freeze is the die of 281.07 x 187.38 um (core
+276.75 x 183.06 um), which gives 53.83% utilization with scan after
+placement on the frozen RTL (run R10).
 
 ## Targets and results
 
@@ -43,7 +53,7 @@ named in the table; runs are recorded in [runs/runs.rst](runs/runs.rst).
 | Clock-pin slew at TT | at most 60 ps | 76.5 ps, 118 of 18,608 pins | R09, signoff clocks | missed |
 | Slew and capacitance | Liberty's limits | 5 pins at FF up to 325.8 ps against 320 ps | R09, signoff electrical | missed |
 | Placed cells | about 50,000 | 166,270 (151,523 synthesized) | R09 | missed |
-| Utilization | 53% at placement, scan in | 53.79% placed; 57.1% final | R05, R09 | met at placement |
+| Utilization | 53% at placement, scan in | 53.83% placed on the frozen RTL; 57.1% final on the R09 layout | R10, R09 | met at placement |
 | Outline | 3:2, south edge long | 281.07 x 187.38 um die | `flow/config.mk` | met |
 | Signal layers | M1 to M7 | M2 to M7, 280 um on M7 | R09, signoff routing | met |
 | Routing rules | no violation | 2 M4 spacing violations at the gain macros | R09, signoff routing | missed |
@@ -64,17 +74,25 @@ passes through a macro is an estimate.
 
 ## What is open
 
-- rtl: synthesis removes register bits that are constant or unused after the
-  first clock (mostly low carry-save bits of the multipliers), and the check
-  starts their RTL copies at zero. The fix is in the RTL.
-- routing and slack: the gain macros sit flush on the tile row, and the wire
-  from their lowest pin runs along the tile macro's M4 blockage. The same net
-  carries the worst setup path.
-- clocks and skew: the leaf nets behind the tile entry gates are too long
-  for the clock slew limit, and the branches behind clock gates are balanced
-  only coarsely by the tree builder.
-- electrical: five loads of one long net miss the FF slew limit, and
-  `scan_in[1]` has no port buffer.
+The misses of R09 and the changes on main that answer them (run R10, not yet
+routed or signed off) are these.
+
+- rtl: synthesis removed register bits that are constant or unused after the
+  first clock, and the check starts their RTL copies at zero. The RTL now
+  registers only bits that change, and the rtl check passes on the R10 tree
+  database, with 19 of 56,862 points resting on random cycles.
+- routing and slack: the gain macros sat flush on the tile row, and the wire
+  from their lowest pin ran along the tile macro's M4 blockage. The same net
+  carried the worst setup path. The gain macros now stand 2.16 um higher, and
+  repair keeps a 10 ps setup margin.
+- clocks and skew: the leaf nets behind the tile entry gates were too long
+  for the clock slew limit, and the branches behind clock gates were
+  balanced only coarsely. Long leaf nets are now split and early gated
+  branches delayed after the tree (64.6 ps spread and 50.7 ps worst leaf
+  slew at SS on R10's placement estimates).
+- electrical: five loads of one long net missed the FF slew limit, and
+  `scan_in[1]` had no port buffer. Repair now keeps a 20% slew margin, and
+  each scan input gets a buffer.
 - record: runs/signoff.csv is written once a layout's figures will stand.
 - `make signoff` ran on a clean tree with the build folder of R07, whose
   stages were up to date. A rebuild from an empty build folder takes about
