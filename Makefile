@@ -140,18 +140,19 @@ reset-x-sim-netlist: final
 # ------------------------------------------------------------------------------
 
 # Every level is rebuilt through the stamps, then the sign-off command and the
-# project's own checks run. Each check runs even when an earlier one fails;
-# the last lines give the verdicts.
+# project's own checks run side by side. Each check runs even when another
+# fails; the last lines give the verdicts. SIGNOFF_ARGS passes further options
+# to the command, such as --record.
 OWN_CHECKS := check-floorplan check-scan-final clock-skew vt-share \
               scan-sim reset-x-sim reset-x-sim-netlist
-SIGNOFF_OUT := build/signoff/comber_dwu
+SIGNOFF_OUT  := build/signoff/comber_dwu
+SIGNOFF_ARGS ?=
 
 signoff: gds
 	@mkdir -p build/checks
 	@status=0; \
-	signoff run signoff/comber_dwu.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) \
-	    > build/checks/signoff.log 2>&1 || status=1; \
-	tail -n 1 build/checks/signoff.log; \
+	signoff run signoff/comber_dwu.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+	    > build/checks/signoff.log 2>&1 & command_pid=$$!; \
 	for check in views $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
 	        echo "$$check: pass"; \
@@ -159,6 +160,8 @@ signoff: gds
 	        echo "$$check: FAIL (build/checks/$$check.log)"; status=1; \
 	    fi; \
 	done; \
+	wait $$command_pid || status=1; \
+	tail -n 1 build/checks/signoff.log; \
 	exit $$status
 
 clean:
