@@ -1,5 +1,5 @@
 =====================================================================
-R10: The R09 fixes, from synthesis to global route
+R10: The R09 fixes, from synthesis to the second sign-off
 =====================================================================
 
 1 Run
@@ -7,8 +7,10 @@ R10: The R09 fixes, from synthesis to global route
 
 ``make grt`` on 8 threads from an empty build folder, with the RTL of
 a55d1a5 and the flow of 61861c3. The changes answer the misses of run R09
-(its section 5). Detailed routing was started on 8 threads from this global
-route before the session ended.
+(its section 5). Detailed routing continued on 8 threads from this global
+route (``make route``), and ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record``
+then ran the final stage, GDS, the sign-off command and the own checks on a
+clean checkout at be653c3, whose stage inputs are those of 61861c3.
 
 2 RTL against netlist
 =====================
@@ -124,13 +126,81 @@ database (``-D layout=4_cts``). The first four passed. rtl passed every item
 but failed as a whole only because its pending row had nothing left to
 cover; 19 of 56,862 compare points rest on 20,000 random cycles.
 
-Detailed routing was started from this global route on 8 threads at the end
-of the session (``make route``), and its result is not part of this record.
+5 Detailed route
+================
 
-5 Not checked
+Detailed routing took 3 h 28 min on 8 threads, with a peak of 47.8 GB, so
+the second iteration ran partly from swap. It converged in five iterations.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 38696.
+   [INFO DRT-0199]   Number of violations = 4459.
+   [INFO DRT-0199]   Number of violations = 2801.
+   [INFO DRT-0199]   Number of violations = 125.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+
+6 Sign-off
+==========
+
+The command's verdict was ``SIGNOFF FAIL`` with 23 checks passed. The six
+checks that failed (rtl, routing, slack, clocks, electrical, record) failed
+only because their pending rows, written for R09, had nothing left to
+cover; every other item of them passed. Those rows are now removed. The
+figures are compared with R09 in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R09
+     - R10
+   * - setup slack at SS
+     - -2.6 ps, 5 endpoints
+     - +15.7 ps
+   * - hold slack (FF)
+     - +3.5 ps
+     - +3.1 ps
+   * - clock-pin slew at TT
+     - 76.5 ps, 118 pins over 60 ps
+     - within 60 ps (clocks passed)
+   * - slew and capacitance
+     - 5 FF slews up to 325.8 ps
+     - within limits (electrical passed)
+   * - routing rules
+     - 2 M4 spacing
+     - none (routing passed)
+   * - rtl registers
+     - 48 differ
+     - pass, 19 of 56,862 points on 20,000 random cycles
+   * - core_clk spread (own check)
+     - 86.9 ps SS, 50.0 ps FF
+     - 73.4 ps SS, 43.5 ps FF
+   * - SLVT share
+     - 4.26%
+     - 3.81% of 166,353 cells
+   * - IR drop
+     - 1.44% VDD, 1.56% VSS
+     - 1.45% VDD, 1.56% VSS
+   * - power at TT
+     - 104.7 mW
+     - 105.0 mW
+   * - cell area
+     - 22,428 um2
+     - 22,467 um2
+
+The own checks all passed: views, check-floorplan, check-scan-final (16
+chains, 18,572 flops), clock-skew, vt-share, scan-sim (16 chains intact on
+the final netlist) and reset-x-sim on the RTL and the final netlist. The
+flow's own extraction of the routed database, read before the final stage,
+gave +15.7 ps of setup, +3.1 ps of hold and a worst clock-pin slew of
+59.7 ps at SS.
+
+7 Not checked
 =============
 
-Every figure here rests on placement or global-route parasitics. The whole
-sign-off run and the own checks have not run on this layout, and the rtl
-figures of section 2 come from the floorplan database, not from a final
-netlist.
+A run with the pending rows removed has not been made, so ``SIGNOFF PASS``
+has not been printed for this layout. DRC ran on 111 of the die's 551
+windows, as the command chose them. The SRAM timing views are typical-only,
+so every path through a macro is an estimate. Hold at FF is only +3.1 ps.
