@@ -44,8 +44,9 @@ PLACE_INPUTS     := flow/config.mk flow/layer_rc.tcl flow/scan_stitch.tcl
 CTS_INPUTS       := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_walk.tcl \
                     flow/constraints/func.sdc
 GRT_INPUTS       := flow/config.mk flow/pre_grt.tcl flow/constraints/func.sdc
-ROUTE_INPUTS     := flow/config.mk
-ECO_INPUTS       := flow/config.mk flow/constraints/func.sdc flow/extract.tcl flow/eco.tcl
+ROUTE_INPUTS     := flow/config.mk flow/route.tcl flow/route_steps.tcl
+ECO_INPUTS       := flow/config.mk flow/constraints/func.sdc flow/extract.tcl flow/eco.tcl \
+                    flow/route_steps.tcl
 FINAL_INPUTS     := flow/config.mk
 GDS_INPUTS       := flow/config.mk
 
@@ -57,7 +58,8 @@ TIME := /usr/bin/time -v
 # thread keeps the memory of its finished workers in an arena of its own,
 # and the route reached 39.4 GB halfway through its first iteration (run
 # R11); with jemalloc it peaked at 44.9 GB and completed. The eco stage runs
-# without it, because the resizer crashed under it there.
+# without it, because the resizer crashed under it there, and holds glibc to
+# two arenas instead.
 JEMALLOC      := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 WITH_JEMALLOC := test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
                  LD_PRELOAD=$(JEMALLOC)
@@ -91,12 +93,13 @@ $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),do-1_synth do-floorplan,
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),do-place))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),do-cts))
 $(eval $(call stage,grt,cts,$(GRT_INPUTS),do-5_1_grt))
-$(eval $(call stage,route,grt,$(ROUTE_INPUTS),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,,$(WITH_JEMALLOC)))
+$(eval $(call stage,route,grt,$(ROUTE_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/route.tcl RUN_LOG_NAME_STEM=5_2_route \
+    do-5_3_fillcell do-5_route do-5_route.sdc,,$(WITH_JEMALLOC)))
 # The eco stage repairs timing on the extracted routed database. It reads
 # 5_3_fillcell.odb and replaces 5_route.odb, the copy that the final stage
 # reads.
 ECO_SPEF := $(RESULTS)/5_3_fillcell.spef
-$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SPEF_FILE=$(ECO_SPEF),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ODB_FILE=$(RESULTS)/5_3_fillcell.odb SPEF_FILE=$(ECO_SPEF)))
+$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SPEF_FILE=$(ECO_SPEF),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ODB_FILE=$(RESULTS)/5_3_fillcell.odb SPEF_FILE=$(ECO_SPEF),MALLOC_ARENA_MAX=2))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish))
 $(eval $(call stage,gds,final,$(GDS_INPUTS),do-gds))
 

@@ -94,6 +94,10 @@ export POST_GLOBAL_PLACE_TCL = $(DWU_FLOW)/scan_stitch.tcl
 # Clock tree and later stages
 # ------------------------------------------------------------------------------
 
+# At 24 ps, global-route repair found 14,401 endpoints below the margin
+# against 980 at 15 ps, and had added 1,600 buffers for 10 of the 24 ps when
+# it was stopped (run R12). The closure-edit stage adds the picoseconds that
+# routing takes, after extraction, on the few paths that need them.
 export HOLD_SLACK_MARGIN = 15
 
 # Routing took 2.6 ps of setup slack and raised five FF-corner slews just

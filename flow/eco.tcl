@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] route_steps.tcl]
 
 # The route stage's own result, 5_3_fillcell.odb, is only read here. Its copy
 # 5_route.odb, which the final stage reads, is replaced, so that a rerun of
@@ -138,12 +139,11 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
     append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     lappend route_args -verbose 1 -drc_report_iter_step 5
 }
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
-log_cmd detailed_route {*}$route_args
+dwu_detailed_route $route_args 1
 
 if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] &&
     [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
@@ -152,7 +152,7 @@ if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] &&
         if {![repair_antennas]} {
             break
         }
-        log_cmd detailed_route {*}$route_args
+        dwu_detailed_route $route_args 1
         incr iteration
     }
 }

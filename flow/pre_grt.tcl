@@ -20,9 +20,3 @@ set_global_routing_layer_adjustment M3 0.45
 set_global_routing_layer_adjustment M4 0.30
 set_global_routing_layer_adjustment M5-M7 0.15
 set ::env(ENABLE_RESISTANCE_AWARE) 1
-
-# Hold
-# Hold at FF fell from 15.0 ps at global route to 4.6 ps once the route was
-# extracted (run R11), and the block is handed off with 10 ps. Repair here
-# aims 24 ps, so that the route ends above the closure-edit stage's 12 ps.
-set ::env(HOLD_SLACK_MARGIN) 24
