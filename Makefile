@@ -55,11 +55,11 @@ GDS_INPUTS       := flow/config.mk
 TIME := /usr/bin/time -v
 
 # Detailed routing runs with jemalloc. With glibc's allocator each router
-# thread keeps the memory of its finished workers in an arena of its own,
-# and the route reached 39.4 GB halfway through its first iteration (run
-# R11); with jemalloc it peaked at 44.9 GB and completed. The eco stage runs
-# without it, because the resizer crashed under it there, and holds glibc to
-# two arenas instead.
+# thread keeps the memory of its finished windows in an arena of its own, and
+# R11's route reached 39.4 GB halfway through its first pass. The eco stage
+# runs without it, because the resizer crashed under it there. Holding glibc
+# to two arenas there made the router's pin access take over an hour on 12
+# threads, against 4 minutes on 14 with glibc as it comes (runs R13, R11).
 JEMALLOC      := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 WITH_JEMALLOC := test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian package libjemalloc2)"; exit 1; }; \
                  LD_PRELOAD=$(JEMALLOC)
@@ -99,7 +99,7 @@ $(eval $(call stage,route,grt,$(ROUTE_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/rout
 # 5_3_fillcell.odb and replaces 5_route.odb, the copy that the final stage
 # reads.
 ECO_SPEF := $(RESULTS)/5_3_fillcell.spef
-$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SPEF_FILE=$(ECO_SPEF),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ODB_FILE=$(RESULTS)/5_3_fillcell.odb SPEF_FILE=$(ECO_SPEF),MALLOC_ARENA_MAX=2))
+$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SPEF_FILE=$(ECO_SPEF),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ODB_FILE=$(RESULTS)/5_3_fillcell.odb SPEF_FILE=$(ECO_SPEF)))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish))
 $(eval $(call stage,gds,final,$(GDS_INPUTS),do-gds))
 

@@ -17,11 +17,10 @@ commit fbe0c7a. The figures below are R11's, from
 [runs/r11_closure.rst](runs/r11_closure.rst) and
 [runs/signoff.csv](runs/signoff.csv). The block is not yet signed off,
 because the sign-off must come from one uninterrupted `make signoff` on a
-clean checkout, and R11 was built from an empty build folder but stage by
-stage within one session. Detailed routing peaked at 44.9 GB against a bound of 40 GB, the
-closure-edit stage's routing does not fit the machine, and hold at FF is
-+4.6 ps against the 10 ps margin that the block is handed off with.
-[signoff/pending](signoff/pending) lists these with the model comparison.
+clean checkout, and R11 was built stage by stage within one session. Its
+hold at FF is +4.6 ps against the 10 ps margin that the block is handed off
+with. Run R13, one uninterrupted `make signoff` of c834e8f, is to settle
+both; [signoff/pending](signoff/pending) lists what is still open.
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
 frozen first; a55d1a5 is the one change that the rtl check of R09 called
@@ -68,34 +67,33 @@ passes through a macro is an estimate.
 
 ## What is open
 
-- One uninterrupted `make signoff` from an empty build folder has not been
-  run. R11 ran stage by stage in one session, with its stages at 8, 10, 7
-  and 14 threads. Its stages took 2 h 16 min and the sign-off run 31 min,
-  so one pass should take about 3 hours, inside the 6-hour aim, but that is
-  not yet shown. Stage times and peak memory are in the run record,
-  section 9.
-- Detailed routing peaked at 44.9 GB against the 40 GB bound. The router
-  keeps every worker of a batch until the batch ends. jemalloc did not lower
-  the peak, nor did halving the threads in the closure-edit stage's routing. The route stage runs with jemalloc
-  preloaded, with which R11's route completed, because with glibc's
-  allocator the route had reached 39.4 GB halfway through its first
-  iteration. The eco stage runs without it, because it crashed the resizer
-  there.
-- The closure-edit stage (`make eco`) works on the kit's gcd, but on this
-  design its incremental detailed route passed 41 GB within minutes and was
-  stopped. R11's stage ran with `ECO_HOLD_MARGIN=0` and passed the routed
-  database through unchanged. Hold at FF is therefore +4.6 ps against the
-  10 ps margin that the block is handed off with (integration notes,
-  section 8). The flow now repairs hold to 24 ps at global route for the
-  next run (`flow/pre_grt.tcl`), which has not been tried, so main's flow
-  differs from R11's there.
-- `make compare-views` fails. The Liberty models read 7.6 to 39.3 ps more
-  slack than flat timing at the input groups and up to 134.7 ps more hold at
-  the outputs, against a 4 ps tolerance. Output setup agrees within 1.1 ps.
-  Until the models are mended, a chip should time the block's ports flat.
-- Release 1.0 is not made. `make views` builds every view from the R11
-  database (it passed in the sign-off run), but `signoff run --release` has
-  not been run.
+- The sign-off must come from one uninterrupted `make signoff` on a clean
+  checkout. Run R13 is that run, from an empty build folder of a clean clone
+  of c834e8f on 12 threads. It was still running when this README was
+  written, and its record is
+  [runs/r13_one_pass.rst](runs/r13_one_pass.rst).
+- Detailed routing memory is mended in R13. The router keeps every window
+  of a set until the set ends, and each window carries 2 um of margin on
+  every side, so R11's 7-cell windows peaked at 44.9 GB against the 40 GB
+  bound. `flow/route_steps.tcl` runs the router's schedule pass by pass and
+  gives the passes that rip up every net 14-cell windows. R13's route
+  stage peaked at 24.9 GB and took 53 minutes (R11: 44.9 GB, 1 h 8 min),
+  with fewer violations after the first pass (21,703 against 30,498). The
+  trials are in [runs/r12_route_windows.rst](runs/r12_route_windows.rst).
+- The closure-edit stage routes the same way. In R13 it found +3.7 ps of
+  hold at FF, added 88 cells and routed 197 nets. R13 held glibc to two
+  arenas there, which made the router's pin access run for over an hour
+  instead of minutes; main no longer does. The stage's routing memory with
+  glibc as it comes is seen only in a trial on R11's database.
+- A hold margin of 24 ps at global route was tried in R12 and dropped: it
+  found 14,401 endpoints under it against 980 at 15 ps.
+- `make compare-views` fails. On R11's views the Liberty models read 7.6 to
+  39.3 ps more slack than flat timing at the input groups and up to
+  134.7 ps more hold at the outputs, against a 4 ps tolerance. Output setup
+  agrees within 1.1 ps. A single-corner model has one clock latency for each
+  constraint and one arc for each output, so the chip should time the
+  block's ports flat.
+- Release 1.0 is not made, and `signoff run --release` has not been run.
 - The RTL is about three times the size that the requirements estimated,
   mainly in the ray generator, the lens mapper and the corrector's corner
   caches. The plan was corrected to the measured size.
