@@ -421,7 +421,46 @@ to the flow. SLVT is used only where a path needs it, on at most 35% of the
 cells. LVT is otherwise unrestricted, and RVT cells are not used except as the
 port driver that the constraints assume.
 
-7 Timing repair after routing
+7 Detailed routing
+==================
+
+The detailed router works the die in windows of global-route cells (0.57 um
+here), in four interleaved sets, and keeps every window of a set in memory
+until the set ends. Each window is read with 2 um of its surroundings on
+every side. With the router's 7-cell windows of 4 um, a window holds four
+times its own area, and the first passes of run R11 peaked at 44.9 GB, more
+than the 40 GB that a rebuild may use on a 48 GB machine.
+
+``flow/route.tcl`` takes the place of the flow's detailed-routing script with
+the same options, and ``flow/route_steps.tcl`` runs the router's schedule of
+passes one at a time. The three passes that rip up every net use 14-cell
+windows, which hold about twice their own area, and every later pass
+follows the router's schedule with its costs. The trials of run R12 and the
+route of run R13 gave the figures in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Route
+     - Peak memory
+     - Violations after the first pass
+     - Route stage
+   * - R11, 7-cell windows
+     - 44.9 GB
+     - 30,498
+     - 1 h 8 min on 10 threads
+   * - R13, 14-cell windows
+     - 24.9 GB
+     - 21,703
+     - 53 min on 12 threads
+
+Stepped from Tcl, the router cannot widen the windows of a pass after a
+congested one, as its own loop does. The route stage runs with jemalloc
+preloaded, because glibc keeps each thread's freed memory in an arena of its
+own.
+
+8 Timing repair after routing
 =============================
 
 The routed database is timed with extracted parasitics and repaired before
@@ -452,8 +491,9 @@ set in ``flow/config.mk``. Neither is set there yet, so the defaults apply.
      - ``SETUP_SLACK_MARGIN`` (10)
      - setup slack aimed at, at every corner
    * - ``ECO_HOLD_MARGIN``
-     - ``HOLD_SLACK_MARGIN`` (15)
-     - hold slack aimed at, at every corner
+     - 12
+     - hold slack aimed at, at every corner, 2 ps above the margin handed
+       off
 
 When the worst setup and hold slack at every corner are within their
 margins, the routed database is copied to ``5_route.odb`` unchanged and the
@@ -503,8 +543,9 @@ Its four cases gave the results in the following table.
 
 On comber_dwu (run R11) the stage found +4.6 ps of hold at FF against its
 12 ps aim, and hold repair met the aim with seven buffers. The incremental
-detailed route that followed builds router workers over the whole die, as
-a full route does, and passed 41 GB within minutes on 7 threads and 43 GB
-on 14, so it does not fit a 48 GB machine. Hold is therefore repaired to
-24 ps at global route (``flow/pre_grt.tcl``), so that the routed block needs
-no edit and the stage passes it through.
+detailed route that followed worked in the router's 7-cell windows over the
+whole die, as a full route does, and passed 41 GB within minutes. The stage
+now routes through ``flow/route_steps.tcl`` as the route stage does, with
+14-cell windows in its three incremental passes. On R11's database its
+first pass then peaked at 28.5 GB on 6 threads. In run R13 the stage found
++3.7 ps, added 88 cells and routed 197 nets.
