@@ -649,13 +649,14 @@ and at every output's hold, so until the models are mended the chip should
 time the block's ports flat.
 
 Run R11 reached +4.6 ps of hold slack at FF, short of the margin. The
-closure-edit stage is meant to reach it by hold repair on the extracted
-parasitics of the routed block (``flow/eco.tcl``), which aims 12 ps, 2 ps
-above the margin, so that the sign-off extraction of the final database
-still finds the margin. On R11 its incremental routing did not fit the
-machine's memory, and the stage passed the database through. The flow now
-repairs hold to 24 ps at global route, so that the route itself ends above
-12 ps, which the next run will show.
+closure-edit stage reaches it by hold repair on the extracted parasitics of
+the routed block (``flow/eco.tcl``), which aims 12 ps, 2 ps above the
+margin, so that the sign-off extraction of the final database still finds
+the margin. On R11 its routing did not fit the machine's memory, and the
+stage passed the database through. With the wider routing windows of run
+R12 it fits (31.0 GB in run R13), but in R13 its incremental route stopped
+on a pin without an access point before the repair was routed, so the
+margin is not yet reached on a routed database.
 
 9 Views
 =======

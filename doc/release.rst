@@ -141,8 +141,9 @@ The following was not checked, or was checked only in part, up to run R11.
   ``make signoff`` from an empty folder.
 * ``signoff run --release`` has not been run.
 * Hold at FF is +4.6 ps, short of the 10 ps handed off. The closure-edit
-  stage, which is to reach it, did not fit the machine's memory on this
-  design and passed the database through.
+  stage, which is to reach it, passed the database through in R11, and in
+  run R13, the first uninterrupted ``make signoff``, its incremental route
+  stopped with DRT-1231 after 4 h 3 min of the run.
 * ``make compare-views`` failed its 4 ps tolerance at every input group and
   at every output's hold, so the chip should time the ports flat.
 * DRC ran on 111 of the die's 551 windows, as the sign-off command chose

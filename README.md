@@ -19,8 +19,9 @@ commit fbe0c7a. The figures below are R11's, from
 because the sign-off must come from one uninterrupted `make signoff` on a
 clean checkout, and R11 was built stage by stage within one session. Its
 hold at FF is +4.6 ps against the 10 ps margin that the block is handed off
-with. Run R13, one uninterrupted `make signoff` of c834e8f, is to settle
-both; [signoff/pending](signoff/pending) lists what is still open.
+with. Run R13, one uninterrupted `make signoff` of c834e8f from an empty
+build folder, failed after 4 h 3 min in the closure-edit stage, so neither
+is settled yet; [signoff/pending](signoff/pending) lists what is open.
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
 frozen first; a55d1a5 is the one change that the rtl check of R09 called
@@ -68,10 +69,16 @@ passes through a macro is an estimate.
 ## What is open
 
 - The sign-off must come from one uninterrupted `make signoff` on a clean
-  checkout. Run R13 is that run, from an empty build folder of a clean clone
-  of c834e8f on 12 threads. It was still running when this README was
-  written, and its record is
-  [runs/r13_one_pass.rst](runs/r13_one_pass.rst).
+  checkout. Run R13 is the first such run, from an empty build folder of a
+  clean clone of c834e8f on 12 threads
+  ([runs/r13_one_pass.rst](runs/r13_one_pass.rst)). It ran every stage up
+  to the closure edit under 40 GB, and then failed there after 4 h 3 min:
+  the stage's incremental detailed route stopped with DRT-1231, a pin
+  without an access point on a flop that the repair had not touched. The
+  sign-off command's closure notes for this kit describe the same stop and
+  mend it by removing those nets' wires too and routing again, which
+  `flow/eco.tcl` does not do yet. That is the next change, and then one
+  more pass.
 - Detailed routing memory is mended in R13. The router keeps every window
   of a set until the set ends, and each window carries 2 um of margin on
   every side, so R11's 7-cell windows peaked at 44.9 GB against the 40 GB
@@ -81,10 +88,10 @@ passes through a macro is an estimate.
   with fewer violations after the first pass (21,703 against 30,498). The
   trials are in [runs/r12_route_windows.rst](runs/r12_route_windows.rst).
 - The closure-edit stage routes the same way. In R13 it found +3.7 ps of
-  hold at FF, added 88 cells and routed 197 nets. R13 held glibc to two
-  arenas there, which made the router's pin access run for over an hour
-  instead of minutes; main no longer does. The stage's routing memory with
-  glibc as it comes is seen only in a trial on R11's database.
+  hold at FF, added 88 cells and peaked at 31.0 GB, where R11's stage had
+  passed 41 GB within minutes. R13 held glibc to two arenas there, which made
+  the router's pin access take 1 h 6 min instead of minutes; main no longer
+  does.
 - A hold margin of 24 ps at global route was tried in R12 and dropped: it
   found 14,401 endpoints under it against 980 at 15 ps.
 - `make compare-views` fails. On R11's views the Liberty models read 7.6 to
