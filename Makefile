@@ -46,13 +46,14 @@ CTS_INPUTS       := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock
 GRT_INPUTS       := flow/config.mk flow/pre_grt.tcl flow/constraints/func.sdc
 ROUTE_INPUTS     := flow/config.mk flow/route.tcl flow/route_steps.tcl
 ECO_INPUTS       := flow/config.mk flow/constraints/func.sdc flow/extract.tcl flow/eco.tcl \
-                    flow/route_steps.tcl
+                    flow/eco_route.tcl flow/route_steps.tcl
 FINAL_INPUTS     := flow/config.mk
 GDS_INPUTS       := flow/config.mk
 
 # Each stage's wall time and peak resident memory (of its largest process)
-# are written by GNU time beside its stamp, as <stage>.time.
-TIME := /usr/bin/time -v
+# are written by GNU time beside its stamp, as <stage>.time, one record for
+# each of the stage's commands.
+TIME := /usr/bin/time -v -a -o
 
 # Detailed routing runs with jemalloc. With glibc's allocator each router
 # thread keeps the memory of its finished windows in an arena of its own, and
@@ -65,7 +66,7 @@ WITH_JEMALLOC := test -f $(JEMALLOC) || { echo "$(JEMALLOC) is missing (Debian p
                  LD_PRELOAD=$(JEMALLOC)
 
 # stage name, previous stage, inputs, ORFS targets, command ahead of them,
-# prefix of the flow command
+# prefix of the flow command, command after it
 define stage
 $(STAMPS)/$(1).sum: $(if $(2),$(STAMPS)/$(2).sum) FORCE
 	@mkdir -p $(STAMPS)
@@ -74,9 +75,10 @@ $(STAMPS)/$(1).sum: $(if $(2),$(STAMPS)/$(2).sum) FORCE
 	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 
 $(STAMPS)/$(1).done: $(STAMPS)/$(1).sum $(if $(2),| $(STAMPS)/$(2).done)
-	@rm -f $$@
+	@rm -f $$@ $(STAMPS)/$(1).time
 	$(5)
-	$(6) $(TIME) -o $(STAMPS)/$(1).time $(ORFS) $(4)
+	$(6) $(TIME) $(STAMPS)/$(1).time $(ORFS) $(4)
+	$(7)
 	@touch $$@
 
 $(1): $(STAMPS)/$(1).done
@@ -97,9 +99,12 @@ $(eval $(call stage,route,grt,$(ROUTE_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/rout
     do-5_3_fillcell do-5_route do-5_route.sdc,,$(WITH_JEMALLOC)))
 # The eco stage repairs timing on the extracted routed database. It reads
 # 5_3_fillcell.odb and replaces 5_route.odb, the copy that the final stage
-# reads.
+# reads. The repair runs with glibc's allocator, and its detailed routing in
+# a process of its own with jemalloc, as in the route stage.
 ECO_SPEF := $(RESULTS)/5_3_fillcell.spef
-$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SPEF_FILE=$(ECO_SPEF),$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ODB_FILE=$(RESULTS)/5_3_fillcell.odb SPEF_FILE=$(ECO_SPEF)))
+$(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco SPEF_FILE=$(ECO_SPEF),\
+    $(TIME) $(STAMPS)/eco.time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/extract.tcl RUN_LOG_NAME_STEM=5_4_extract ODB_FILE=$(RESULTS)/5_3_fillcell.odb SPEF_FILE=$(ECO_SPEF),,\
+    $(WITH_JEMALLOC) $(TIME) $(STAMPS)/eco.time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish))
 $(eval $(call stage,gds,final,$(GDS_INPUTS),do-gds))
 

@@ -1,18 +1,20 @@
 # ==============================================================================
 # eco.tcl
-# Timing repair and incremental routing after route
+# Timing repair after route, up to the global routing of the edits
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] route_steps.tcl]
 
 # The route stage's own result, 5_3_fillcell.odb, is only read here. Its copy
 # 5_route.odb, which the final stage reads, is replaced, so that a rerun of
-# this stage starts again from the routed database. The copy is removed first,
-# so that a failed run leaves none behind.
-set input  $::env(RESULTS_DIR)/5_3_fillcell.odb
-set output $::env(RESULTS_DIR)/5_route.odb
-file delete $output
+# this stage starts again from the routed database. With nothing to repair it
+# is copied through. Otherwise this writes 5_4_eco_repaired.odb, which
+# eco_route.tcl routes into 5_route.odb. Both are removed first, so that a
+# failed run leaves neither behind.
+set input    $::env(RESULTS_DIR)/5_3_fillcell.odb
+set output   $::env(RESULTS_DIR)/5_route.odb
+set repaired $::env(RESULTS_DIR)/5_4_eco_repaired.odb
+file delete $output $repaired
 load_design 5_3_fillcell.odb 5_route.sdc
 set block [ord::get_db_block]
 
@@ -121,77 +123,37 @@ foreach net [$block getNets] {
         incr rerouted
     }
 }
-puts "eco: $cells_added cells added, $rerouted nets to route"
+puts "eco: $cells_added cells added, $rerouted nets with new global routes"
 
 # ------------------------------------------------------------------------------
-# Detailed routing
+# Wires of every signal net
 # ------------------------------------------------------------------------------
 
-# Options as in the flow's own detailed routing
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
-    set route_args $::env(DETAILED_ROUTE_ARGS)
-} else {
-    set route_args {}
-    append_env_var route_args dbProcessNode -db_process_node 1
-    append_env_var route_args OR_SEED -or_seed 1
-    append_env_var route_args OR_K -or_k 1
-    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-    lappend route_args -verbose 1 -drc_report_iter_step 5
-}
-set route_args [concat [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log] $route_args]
-dwu_detailed_route $route_args 1
-
-if {![env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] &&
-    [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-    set iteration 0
-    while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-        if {![repair_antennas]} {
-            break
-        }
-        dwu_detailed_route $route_args 1
-        incr iteration
+# Every signal net's wires are removed, and its global route kept as the
+# detailed router's guide. Routed incrementally, the first pass took 30 min
+# here (a pass from guides takes 13 to 15), three such passes left 515
+# violations, and the third stopped with DRT-1231 on the pin of a flop that
+# the repair had not touched (run R13). The
+# detailed router then starts from the guides as in the route stage, in a
+# process of its own with the route stage's allocator (eco_route.tcl).
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
-set violations [drt::detailed_route_num_drvs]
+puts "eco: wires of $destroyed signal nets removed, their guides kept"
 
-if {$violations > 0 || ![design_is_routed]} {
-    write_db $::env(RESULTS_DIR)/5_4_eco-failed.odb
-    puts "eco: FAIL $violations routing violations, see 5_4_eco_drc.rpt and 5_4_eco-failed.odb"
-    exit 1
-}
-
-if {[env_var_exists_and_non_empty FILL_CELLS]} {
-    filler_placement $::env(FILL_CELLS)
-    check_placement -verbose
-}
-
-write_db $output
-
-# ------------------------------------------------------------------------------
-# Timing after the edits
-# ------------------------------------------------------------------------------
-
-# Extraction rewrites wires, which no longer matters once the database is
-# written
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-foreach corner $::env(CORNERS) {
-    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-}
-lassign [eco_slack after] setup_after hold_after
+write_db $repaired
 
 puts "eco: summary"
 puts [format "eco:   cells added          %8d" $cells_added]
-puts [format "eco:   nets routed again    %8d" $rerouted]
+puts [format "eco:   nets with new guides %8d" $rerouted]
 puts [format "eco:   setup slack before   %8.1f ps" $setup_before]
-puts [format "eco:   setup slack after    %8.1f ps" $setup_after]
 puts [format "eco:   hold slack before    %8.1f ps" $hold_before]
-puts [format "eco:   hold slack after     %8.1f ps" $hold_after]
-puts [format "eco:   routing violations   %8d" $violations]
-puts [format "eco:   antenna violations   %8d" $antennas]
+puts "eco: 5_4_eco_repaired.odb written for detailed routing"

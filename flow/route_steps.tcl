@@ -114,3 +114,36 @@ proc dwu_detailed_route {route_args incremental} {
     drt::step_end
     puts "route_steps: $pass passes, [drt::detailed_route_num_drvs] violations"
 }
+
+# Options as in the flow's own detailed routing, with the violation report
+# given
+proc dwu_route_args {drc_report} {
+    set route_args [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log]
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    lappend route_args -verbose 1 -drc_report_iter_step 5
+    return $route_args
+}
+
+# Antenna repair. As in the flow's script, each round of diodes is routed
+# again.
+proc dwu_route_antennas {route_args} {
+    if {[env_var_equals SKIP_ANTENNA_REPAIR_POST_DRT 1] ||
+        ![env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+        return
+    }
+    set rounds 1
+    if {[repair_antennas]} {
+        dwu_detailed_route $route_args 1
+    }
+    while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        dwu_detailed_route $route_args 1
+        incr rounds
+    }
+}

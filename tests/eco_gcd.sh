@@ -4,15 +4,22 @@
 # Closure-edit stage on the stock gcd
 # ==============================================================================
 
-# The stock asap7 gcd is routed with its own settings, then flow/eco.tcl runs
-# on it: with nothing to repair, with hold margins that force buffers, and
-# with detailed routing cut to one iteration, which must fail.
+# The stock asap7 gcd is routed with its own settings, then the eco stage's
+# two scripts run on it as make runs them (flow/eco.tcl, then
+# flow/eco_route.tcl with jemalloc): with nothing to repair, with hold margins
+# that force buffers, and with detailed routing cut to one iteration, which
+# must fail.
 set -u
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 NUM_CORES=${NUM_CORES:-4}
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=$root/build/eco_test
 results=$work/results/asap7/gcd/base
+jemalloc=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+if [ ! -f "$jemalloc" ]; then
+    echo "eco_gcd: FAIL $jemalloc is missing (Debian package libjemalloc2)"
+    exit 1
+fi
 orfs=(make --no-print-directory -C "$FLOW_HOME" FLOW_HOME="$FLOW_HOME" WORK_HOME="$work" NUM_CORES="$NUM_CORES")
 mkdir -p "$work"
 status=0
@@ -42,9 +49,14 @@ fi
 run_case() {
     local name=$1 expected=$2
     shift 2
+    local log=$work/eco_$name.log
+    rm -f "$results/5_route.odb" "$results/5_4_eco_repaired.odb"
     "${orfs[@]}" DESIGN_CONFIG="$root/tests/cases/eco_gcd.mk" run \
         RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM="5_4_eco_$name" \
-        SPEF_FILE="$results/5_3_fillcell.spef" "$@" > "$work/eco_$name.log" 2>&1
+        SPEF_FILE="$results/5_3_fillcell.spef" "$@" > "$log" 2>&1 &&
+    LD_PRELOAD=$jemalloc "${orfs[@]}" DESIGN_CONFIG="$root/tests/cases/eco_gcd.mk" run \
+        RUN_SCRIPT="$root/flow/eco_route.tcl" RUN_LOG_NAME_STEM="5_5_eco_route_$name" \
+        "$@" >> "$log" 2>&1
     local code=$?
     if [ $expected -eq 0 ] && [ $code -ne 0 ]; then
         echo "eco_gcd: FAIL $name exited with $code ($work/eco_$name.log)"
@@ -61,6 +73,7 @@ run_case() {
 
 if run_case pass 0; then
     if grep -q "database passed through unchanged" "$work/eco_pass.log" &&
+       grep -q "nothing to route" "$work/eco_pass.log" &&
        cmp -s "$results/5_3_fillcell.odb" "$results/5_route.odb"; then
         echo "eco_gcd: pass   nothing to repair, 5_route.odb equals the routed database"
     else
