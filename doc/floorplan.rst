@@ -504,16 +504,42 @@ Otherwise setup is repaired by sizing and pin swaps, and hold by buffers.
 Buffering, buffer removal and cloning are not used for setup, because they
 rebuild a net from its global route, which a routed database holds only in
 part, and they stop with RSZ-0074. The global router records each net that
-the repair touches and removes its wires. New and resized cells are
-legalised together with the cells in their way, or every cell is legalised
-where the rows are too full for that. The touched nets are then routed
-globally and in detail with the flow's own options, and the filler cells
-are placed again. The stage fails when detailed routing ends with a
-violation or an unrouted net, and then writes ``5_4_eco-failed.odb``. Its
-last lines give the cells added, the nets routed again, the worst setup and
-hold slack before and after, and the routing and antenna violations. The
-leaf split and branch balance of section 5 are not repeated, because they
-move clock buffers whose wires routing has already laid.
+the repair touches. New and resized cells are legalised together with the
+cells in their way, or every cell is legalised where the rows are too full
+for that, and the touched nets are routed globally. The wires of every
+signal net are then removed and the global routes kept as guides, and the
+database is written as ``5_4_eco_repaired.odb``. ``flow/eco_route.tcl``
+routes it in detail in a process of its own, with jemalloc preloaded and
+the route stage's passes, options and antenna rounds, places the filler
+cells again and writes ``5_route.odb``. It fails when routing ends with a
+violation or an unrouted net, and then writes ``5_4_eco-failed.odb``. With
+nothing repaired, it finds no ``5_4_eco_repaired.odb`` and leaves the copied
+database as it is. The two scripts' last lines give the cells added, the
+nets with new global routes, the worst setup and hold slack before the
+repair, and the routing and antenna violations. Slack after the repair is
+read in the final stage's report and in sign-off. The leaf split and branch
+balance of section 5 are not repeated, because they move clock buffers
+whose wires routing has already laid.
+
+Every net is routed again, not only the touched ones, for the reasons in the
+following table. An incremental route keeps the other nets' wires, but on
+this die each of its passes still built windows over the whole die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Detailed routing of the edits
+   * - R11
+     - incremental, in the router's own 7-cell windows: passed 41 GB
+       within minutes and was stopped
+   * - R13
+     - incremental, in 14-cell windows: 30 and 31 min for the first two
+       passes (a pass from guides takes 13 to 15), 609 and then 515
+       violations left, and the third pass stopped with ``[ERROR DRT-1231]
+       Pin u_lens_map.u_info.stage[20].value[0]$_DFF_P_/D does not have
+       access point``, on a flop that the repair had not touched
 
 ``make eco-test`` runs the stage on the kit's stock gcd design, routed by
 the flow with its own settings and timed with a 1,800 ps clock at SS and FF.
@@ -531,21 +557,15 @@ Its four cases gave the results in the following table.
      - copied unchanged (byte for byte)
    * - repair
      - setup 450, hold 70
-     - 13 hold buffers, 57 nets routed again, 0 violations, FF hold
-       55.4 to 70.3 ps
+     - 13 hold buffers, 57 nets with new global routes, all 387 signal
+       nets routed again in 4 passes, 0 violations
    * - dense
      - setup 450, hold 80
-     - 42 hold buffers, every cell legalised, 0 violations, FF hold
-       55.4 to 80.1 ps
+     - 42 hold buffers, every cell legalised, 0 violations
    * - cut
      - setup 450, hold 80, one routing iteration
      - fails with routing violations left
 
 On comber_dwu (run R11) the stage found +4.6 ps of hold at FF against its
-12 ps aim, and hold repair met the aim with seven buffers. The incremental
-detailed route that followed worked in the router's 7-cell windows over the
-whole die, as a full route does, and passed 41 GB within minutes. The stage
-now routes through ``flow/route_steps.tcl`` as the route stage does, with
-14-cell windows in its three incremental passes. On R11's database its
-first pass then peaked at 28.5 GB on 6 threads. In run R13 the stage found
-+3.7 ps, added 88 cells and routed 197 nets.
+12 ps aim. In run R13 it found +3.7 ps, added 88 cells and gave 197 nets new
+global routes before its incremental route stopped.
