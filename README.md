@@ -154,4 +154,5 @@ jemalloc (Debian's `libjemalloc2`, preloaded for detailed routing).
 | `make signoff` | builds every stage to GDS, runs `signoff run signoff/comber_dwu.toml` with the project's own checks beside it, each to its verdict (`SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-scan` | hold the placed design to the floorplan and scan chain targets |
 | `make clock-skew`, `make vt-share`, `make scan-sim`, `make reset-x-sim` | the own checks on the final layout and the RTL |
+| `python3 scripts/stage_times.py` | each flow stage's wall time and peak memory from GNU time's records in `build/flow/stamps`, failing where a stage is missing or exited with an error |
 | `python3 tests/make_cases.py` | regenerates the expected data from the model |
