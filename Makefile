@@ -46,7 +46,7 @@ CTS_INPUTS       := flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock
 GRT_INPUTS       := flow/config.mk flow/pre_grt.tcl flow/constraints/func.sdc
 ROUTE_INPUTS     := flow/config.mk flow/route.tcl flow/route_steps.tcl
 ECO_INPUTS       := flow/config.mk flow/constraints/func.sdc flow/extract.tcl flow/eco.tcl \
-                    flow/eco_route.tcl flow/route_steps.tcl
+                    flow/eco_route.tcl flow/route_steps.tcl flow/row_orient.tcl
 FINAL_INPUTS     := flow/config.mk
 GDS_INPUTS       := flow/config.mk
 

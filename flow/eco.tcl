@@ -4,6 +4,7 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] row_orient.tcl]
 
 # The route stage's own result, 5_3_fillcell.odb, is only read here. Its copy
 # 5_route.odb, which the final stage reads, is replaced, so that a rerun of
@@ -112,6 +113,16 @@ if {[catch {log_cmd detailed_placement -incremental} message]} {
     puts "eco: incremental placement failed ($message), legalising every cell"
     log_cmd detailed_placement
 }
+
+# Incremental placement leaves a new cell that already stands on a free site
+# in the orientation that the resizer gave it. In run R14 nine hold buffers
+# kept R0 in flipped rows, with their supply pins on the other rail, and the
+# final stage's power check stopped with PSM-0069.
+set flipped [dwu_row_orientation $block 1]
+if {[dwu_row_orientation $block 0] > 0} {
+    error "eco: cells left out of their rows' orientation"
+}
+puts "eco: $flipped cells flipped to their rows' orientation"
 check_placement -verbose
 global_connect
 
