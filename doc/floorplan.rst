@@ -506,7 +506,11 @@ rebuild a net from its global route, which a routed database holds only in
 part, and they stop with RSZ-0074. The global router records each net that
 the repair touches. New and resized cells are legalised together with the
 cells in their way, or every cell is legalised where the rows are too full
-for that, and the touched nets are routed globally. The wires of every
+for that. Each standard cell then takes its row's orientation, because
+incremental legalisation leaves a new cell that already stands on a free
+site as the resizer placed it, and in run R14 nine hold buffers stood
+unflipped in flipped rows with their supply pins on the other rail. The
+touched nets are then routed globally. The wires of every
 signal net are then removed and the global routes kept as guides, and the
 database is written as ``5_4_eco_repaired.odb``. ``flow/eco_route.tcl``
 routes it in detail in a process of its own, with jemalloc preloaded and
