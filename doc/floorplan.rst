@@ -572,4 +572,8 @@ Its four cases gave the results in the following table.
 
 On comber_dwu (run R11) the stage found +4.6 ps of hold at FF against its
 12 ps aim. In run R13 it found +3.7 ps, added 88 cells and gave 197 nets new
-global routes before its incremental route stopped.
+global routes before its incremental route stopped. In runs R14 and R15 the
+same repair was routed from guides in seven passes to no violation, in
+1 h 4 min to 1 h 10 min and 24.4 GB on 12 threads, and sign-off of R15
+then read +5.7 ps at FF, because the route moved the parasitics that the
+repair was judged on.

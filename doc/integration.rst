@@ -53,9 +53,11 @@ estimates.
      - R11
      -
 
-Run R11 ended ``SIGNOFF PASS``, but it was built stage by stage rather than
-in one uninterrupted run, and its hold slack at FF is short of the margin
-of section 8.
+The figures of this section, sections 3 and 6 are run R11's. Run R15
+ended ``SIGNOFF PASS`` with +16.4 ps of setup at SS, +5.7 ps of hold at FF,
+1.45% and 1.56% of drop and 104.6 mW, but it reran only the closure edit
+and the later stages on another run's route, and its hold slack at FF is
+short of the margin of section 8.
 The README gives the state of the last run.
 
 2 Outline and pins
@@ -648,15 +650,14 @@ ports or time them flat. R11's comparison exceeds 4 ps at every input group
 and at every output's hold, so until the models are mended the chip should
 time the block's ports flat.
 
-Run R11 reached +4.6 ps of hold slack at FF, short of the margin. The
-closure-edit stage reaches it by hold repair on the extracted parasitics of
-the routed block (``flow/eco.tcl``), which aims 12 ps, 2 ps above the
-margin, so that the sign-off extraction of the final database still finds
-the margin. On R11 its routing did not fit the machine's memory, and the
-stage passed the database through. With the wider routing windows of run
-R12 it fits (31.0 GB in run R13), but in R13 its incremental route stopped
-on a pin without an access point before the repair was routed, so the
-margin is not yet reached on a routed database.
+Run R15 reached +5.7 ps of hold slack at FF, short of the margin. The
+closure-edit stage repairs hold on the extracted parasitics of the routed
+block (``flow/eco.tcl``) to 12 ps, 2 ps above the margin, and in R15 it
+reached 12.0 ps on that estimate. It then routes every signal net again
+from its guides, so the sign-off extraction reads other parasitics than
+the repair did, and it found +5.7 ps on the scan path from
+``u_ray_gen.ray_y_6[3]`` to ``u_ray_gen.sin_lon[13]``. The margin is
+therefore not yet reached on a routed database.
 
 9 Views
 =======

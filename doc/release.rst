@@ -8,10 +8,10 @@ Comber-DWU Release 1.0
 Release 1.0 hands ``comber_dwu``, the fisheye dewarp and photometric
 matching block, to chip integration as a flat hard macro for ASAP7 at
 1.1 GHz. It is to be built from the database of the closure run that is
-signed off. Run R11 printed ``SIGNOFF PASS``, but it was built stage by stage
-rather than in one uninterrupted ``make signoff``, and it misses the hold
-margin handed off, so release 1.0 is not made yet. This note carries the
-figures of run R11.
+signed off. Runs R11 and R15 printed ``SIGNOFF PASS``, but neither was one
+uninterrupted ``make signoff`` from an empty build folder, and both miss the
+hold margin handed off (+4.6 and +5.7 ps at FF), so release 1.0 is not made
+yet. This note carries the figures of run R11.
 
 2 Contents
 ==========
@@ -141,9 +141,9 @@ The following was not checked, or was checked only in part, up to run R11.
   ``make signoff`` from an empty folder.
 * ``signoff run --release`` has not been run.
 * Hold at FF is +4.6 ps, short of the 10 ps handed off. The closure-edit
-  stage, which is to reach it, passed the database through in R11, and in
-  run R13, the first uninterrupted ``make signoff``, its incremental route
-  stopped with DRT-1231 after 4 h 3 min of the run.
+  stage, which is to reach it, passed the database through in R11. In run
+  R15 it repaired to 12 ps on the route's parasitics and routed every net
+  again, and sign-off then read +5.7 ps.
 * ``make compare-views`` failed its 4 ps tolerance at every input group and
   at every output's hold, so the chip should time the ports flat.
 * DRC ran on 111 of the die's 551 windows, as the sign-off command chose

@@ -9,19 +9,20 @@ block on ASAP7: `core_clk` at 1.1 GHz (909 ps), `fab_clk` at 400 MHz for the
 AHB-Lite configuration port, one mapping lane (the only `LANES` value that
 elaborates), ten SRAM macros.
 
-![comber_dwu after detailed routing and fill, run R11](runs/images/final_r11_small.png)
+![comber_dwu after detailed routing and fill, run R15](runs/images/final_r15_small.png)
 
-Run R11 ended **`SIGNOFF PASS`** for `comber_dwu` in both modes, with every
-own check passing, by `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` at
-commit fbe0c7a. The figures below are R11's, from
-[runs/r11_closure.rst](runs/r11_closure.rst) and
-[runs/signoff.csv](runs/signoff.csv). The block is not yet signed off,
-because the sign-off must come from one uninterrupted `make signoff` on a
-clean checkout, and R11 was built stage by stage within one session. Its
-hold at FF is +4.6 ps against the 10 ps margin that the block is handed off
-with. Run R13, one uninterrupted `make signoff` of c834e8f from an empty
-build folder, failed after 4 h 3 min in the closure-edit stage, so neither
-is settled yet; [signoff/pending](signoff/pending) lists what is open.
+Run R15 ended **`SIGNOFF PASS`** for `comber_dwu` in both modes, with every
+own check passing, by `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
+commit 8c187b8. The figures below are R15's, from
+[runs/r15_resumed_signoff.rst](runs/r15_resumed_signoff.rst) and
+[runs/signoff.csv](runs/signoff.csv). The block is not yet signed off. The
+sign-off must come from one uninterrupted `make signoff` on a clean
+checkout, and R15 reran only the closure edit and the later stages on the
+route of run R14, which was such a run from an empty build folder of
+88af123 but stopped in the final stage after 3 h 33 min
+([runs/r14_row_orientation.rst](runs/r14_row_orientation.rst)). R15's hold
+at FF is +5.7 ps against the 10 ps margin that the block is handed off with.
+[signoff/pending](signoff/pending) lists what is open.
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
 frozen first; a55d1a5 is the one change that the rtl check of R09 called
@@ -32,36 +33,36 @@ placement on the frozen RTL (runs R10 and R11).
 
 ## Targets and results
 
-All figures come from the sign-off run and own checks of R11 unless a row
+All figures come from the sign-off run and own checks of R15 unless a row
 says otherwise; runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Bit-exact output | equal to the reference model | 15 of 15 bench runs pass, also on the synthesized and final netlists | R11, signoff bench and gatesim | met |
-| Throughput, sustained workload | at least 0.80 pixels a cycle | 0.8524 | R11, bench `+test=workload` | met |
-| Latency, ray to pixel | at most 72 cycles | 58 | R11, bench `+test=workload` | met |
-| Setup at SS, 909 ps, 5% OCV | slack at least 0 | +19.0 ps | R11, signoff slack | met |
-| Hold at SS, TT and FF | slack at least 0 | +4.6 ps (FF), +14.5 ps (TT), +24.4 ps (SS) | R11, signoff slack | met |
-| Hold margin handed off | 10 ps at FF (integration notes) | +4.6 ps | R11, signoff slack | missed |
-| Skew within core_clk | at most 80 ps | 73.1 ps spread at SS, 41.4 ps at FF | R11, `scripts/clock_skew.tcl` on the final SPEF | met |
-| Clock-pin slew at TT | at most 60 ps | within the limit | R11, signoff clocks | met |
-| Slew and capacitance | Liberty's limits | within the limits | R11, signoff electrical | met |
-| Size | about 50,000 placed cells in the requirements, plan corrected to 150,000 synthesized cells (one lane) | 151,311 synthesized, 166,289 final | R11, signoff size and `scripts/vt_share.tcl` | plan corrected to the measured size |
-| Utilization | 53% at placement, scan in | 53.83% placed | R11, `make check-floorplan` | met |
+| Bit-exact output | equal to the reference model | 15 of 15 bench runs pass, also on the synthesized and final netlists | R15, signoff bench and gatesim | met |
+| Throughput, sustained workload | at least 0.80 pixels a cycle | 0.8524 | R15, bench `+test=workload` | met |
+| Latency, ray to pixel | at most 72 cycles | 58 | R15, bench `+test=workload` | met |
+| Setup at SS, 909 ps, 5% OCV | slack at least 0 | +16.4 ps | R15, signoff slack | met |
+| Hold at SS, TT and FF | slack at least 0 | +5.7 ps (FF), +15.3 ps (TT), +25.6 ps (SS) | R15, signoff slack | met |
+| Hold margin handed off | 10 ps at FF (integration notes) | +5.7 ps | R15, signoff slack | missed |
+| Skew within core_clk | at most 80 ps | 73.0 ps spread at SS, 41.0 ps at FF | R15, `scripts/clock_skew.tcl` on the final SPEF | met |
+| Clock-pin slew at TT | at most 60 ps | within the limit | R15, signoff clocks | met |
+| Slew and capacitance | Liberty's limits | within the limits | R15, signoff electrical | met |
+| Size | about 50,000 placed cells in the requirements, plan corrected to 150,000 synthesized cells (one lane) | 151,311 synthesized, 166,377 final | R15, signoff size and `scripts/vt_share.tcl` | plan corrected to the measured size |
+| Utilization | 53% at placement, scan in | 53.83% placed | R15, `make check-floorplan` | met |
 | Outline | 3:2, south edge long | 281.07 x 187.38 um die | `flow/config.mk` | met |
-| Signal layers | M1 to M7 | M2 to M7 | R11, signoff routing | met |
-| Routing rules | no violation | none | R11, router and signoff routing | met |
-| Static IR drop | at most 3% per rail | 1.44% VDD (10.1 mV), 1.56% VSS (10.9 mV) | R11, signoff ir | met |
-| Power at TT on the workload | (recorded) | 104.6 mW, 57.0 mW of it in the SRAMs (estimate) | R11, signoff power | recorded |
-| SLVT share | at most 35% of cells | 3.70% of 166,289 | R11, `scripts/vt_share.tcl` | met |
-| Scan chains | 16, shifting in shift mode | 16 chains shift intact on the final netlist | R11, `scripts/scan_shift_sim.tcl` | met |
-| Control outputs after reset | never unknown | known in all three reset orders, RTL and final netlist | R11, `scripts/reset_x_sim.tcl` | met |
-| Equivalence, structure, crossings | proved, clean | pass on the final netlist | R11 | met |
-| Netlist against RTL | proved or matched over random runs | pass | R11, signoff rtl | met |
-| DRC | no error beyond a stock block's | 0 in the 111 of 551 windows that the deck ran on | R11, signoff drc | met (sampled) |
-| LVS | every pin on its net | pass, traced from the GDS | R11, signoff lvs | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R11, signoff mutants | met |
-| Coverage | 90% of lines and branches | 97.8% and 96.7% | R11, signoff coverage | met |
+| Signal layers | M1 to M7 | M2 to M7 | R15, signoff routing | met |
+| Routing rules | no violation | none | R15, router and signoff routing | met |
+| Static IR drop | at most 3% per rail | 1.45% VDD (10.1 mV), 1.56% VSS (10.9 mV) | R15, signoff ir | met |
+| Power at TT on the workload | (recorded) | 104.6 mW, 57.0 mW of it in the SRAMs (estimate) | R15, signoff power | recorded |
+| SLVT share | at most 35% of cells | 3.70% of the final cells | R15, `scripts/vt_share.tcl` | met |
+| Scan chains | 16, shifting in shift mode | 16 chains shift intact on the final netlist | R15, `scripts/scan_shift_sim.tcl` | met |
+| Control outputs after reset | never unknown | known in all three reset orders, RTL and final netlist | R15, `scripts/reset_x_sim.tcl` | met |
+| Equivalence, structure, crossings | proved, clean | pass on the final netlist | R15 | met |
+| Netlist against RTL | proved or matched over random runs | pass | R15, signoff rtl | met |
+| DRC | no error beyond a stock block's | 0 in the 111 of 551 windows that the deck ran on | R15, signoff drc | met (sampled) |
+| LVS | every pin on its net | pass, traced from the GDS | R15, signoff lvs | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R15, signoff mutants | met |
+| Coverage | 90% of lines and branches | 97.8% and 96.7% | R15, signoff coverage | met |
 
 The SRAM timing views are typical-only abstracts, so every timing figure that
 passes through a macro is an estimate.
@@ -69,29 +70,22 @@ passes through a macro is an estimate.
 ## What is open
 
 - The sign-off must come from one uninterrupted `make signoff` on a clean
-  checkout. Run R13 is the first such run, from an empty build folder of a
-  clean clone of c834e8f on 12 threads
-  ([runs/r13_one_pass.rst](runs/r13_one_pass.rst)). It ran every stage up
-  to the closure edit under 40 GB, and then failed there after 4 h 3 min:
-  the stage's incremental detailed route stopped with DRT-1231, a pin
-  without an access point on a flop that the repair had not touched. The
-  sign-off command's closure notes for this kit describe the same stop and
-  mend it by removing those nets' wires too and routing again, which
-  `flow/eco.tcl` does not do yet. That is the next change, and then one
-  more pass.
-- Detailed routing memory is mended in R13. The router keeps every window
-  of a set until the set ends, and each window carries 2 um of margin on
-  every side, so R11's 7-cell windows peaked at 44.9 GB against the 40 GB
-  bound. `flow/route_steps.tcl` runs the router's schedule pass by pass and
-  gives the passes that rip up every net 14-cell windows. R13's route
-  stage peaked at 24.9 GB and took 53 minutes (R11: 44.9 GB, 1 h 8 min),
-  with fewer violations after the first pass (21,703 against 30,498). The
-  trials are in [runs/r12_route_windows.rst](runs/r12_route_windows.rst).
-- The closure-edit stage routes the same way. In R13 it found +3.7 ps of
-  hold at FF, added 88 cells and peaked at 31.0 GB, where R11's stage had
-  passed 41 GB within minutes. R13 held glibc to two arenas there, which made
-  the router's pin access take 1 h 6 min instead of minutes; main no longer
-  does.
+  checkout. Run R14 was the second such run, from an empty build folder of
+  a clean clone of 88af123 on 12 threads. Its closure edit repaired hold
+  and routed the whole block again from its guides to 0 violations in
+  1 h 10 min and 24.4 GB, and then the final stage's power check stopped
+  it after 3 h 33 min (PSM-0069). Nine new hold buffers stood unflipped in
+  flipped rows, with their supply pins on the other rail, because
+  incremental legalisation keeps the orientation of a cell that is
+  already on a free site. The stage now gives every cell its row's
+  orientation (`flow/row_orient.tcl`), and R15 ran the closure edit again
+  on R14's route to `SIGNOFF PASS`. The next step is one more
+  uninterrupted run, which R14's stage times put at about 4 h 10 min with
+  the sign-off. No stage has passed 40 GB (24.9 GB at most).
+- Hold at FF is +5.7 ps in R15 against the 10 ps margin. The closure edit
+  repairs to 12 ps on the parasitics of the route and then routes every
+  signal net again, which moves the parasitics that the repair was judged
+  on. It gained 2.0 ps over the route's +3.7 ps.
 - A hold margin of 24 ps at global route was tried in R12 and dropped: it
   found 14,401 endpoints under it against 980 at 15 ps.
 - `make compare-views` fails. On R11's views the Liberty models read 7.6 to
@@ -105,21 +99,20 @@ passes through a macro is an estimate.
   mainly in the ray generator, the lens mapper and the corrector's corner
   caches. The plan was corrected to the measured size.
 - Every path through an SRAM rests on its typical-only view, so those timing
-  figures are estimates. The worst hold path at FF ends at an SRAM input.
+  figures are estimates. R11's worst hold path at FF ended at an SRAM
+  input, and R15's ends at a flop's scan input.
 - DRC ran on the sample of windows that the command chose.
 - The workload meets 0.80 pixels a cycle only with two probe samples a block
   (`MODE.TWO_PROBES = 1`, the reset value); with one it measured 0.793.
 - The skew check uses the same arrival method as the tree balancing that it
   judges, now from one shared file (`flow/clock_walk.tcl`).
-- The landing checks miss their aim of 20 minutes. The landing before this
-  work took 3169 s with the function checks ahead of the flow. With them
-  beside the flow, a run from a clean clone took 1296 s on 5 threads beside
-  a full build, so that is not an idle-machine figure. The flow sets the
-  time: synthesis 6.7 minutes, floorplan 1.6, placement 9.4 and the early
-  sign-off 3.6, while the function checks ended after 11. The two
-  timing-driven passes of global placement take about five minutes, and
-  placement with one, virtual or no passes failed the 53% +- 1% utilization
-  target in trials, so both passes stay.
+- The landing checks miss their aim of 20 minutes. From a clean clone of
+  88af123 they took 1438 s (the flow through placement 1275 s, the
+  function checks 331 s beside it), run beside the first 26 minutes of
+  R14 on 12 threads, so that is not an idle-machine figure. The flow sets
+  the time. The two timing-driven passes of global placement take about
+  five minutes, and placement with one, virtual or no passes failed the
+  53% +- 1% utilization target in trials, so both passes stay.
 
 ## Tools
 
