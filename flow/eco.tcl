@@ -59,13 +59,14 @@ proc eco_pass_through {reason} {
 }
 
 # Margins in ps. The block is handed off with 10 ps of hold slack at every
-# corner beyond the SDC's uncertainty (integration notes, hold margin), and
-# repair aims 2 ps above it. Setup keeps the margin of the repairs before
-# routing.
+# corner beyond the SDC's uncertainty (integration notes, hold margin).
+# Routing every net again after the repair moved hold at FF by up to 4 ps on
+# all but 8 of 21,410 endpoints (run R15), so repair aims 4 ps above it.
+# Setup keeps the margin of the repairs before routing.
 set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ?
                         $::env(ECO_SETUP_MARGIN) : $::env(SETUP_SLACK_MARGIN)}]
 set hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ?
-                        $::env(ECO_HOLD_MARGIN) : 12}]
+                        $::env(ECO_HOLD_MARGIN) : 14}]
 puts "eco: margins setup $setup_margin ps, hold $hold_margin ps"
 
 lassign [eco_slack before] setup_before hold_before
@@ -97,6 +98,75 @@ if {$hold_before < $hold_margin} {
     set hold_repaired [log_cmd repair_timing -hold -setup_margin $setup_margin \
         -hold_margin $hold_margin -verbose]
 }
+
+# ------------------------------------------------------------------------------
+# Hold on the extraction
+# ------------------------------------------------------------------------------
+
+# The resizer times the nets next to its edits on placement estimates, in
+# every later round too. In run R15 it so read 8 ps more clock-to-output on
+# the unchanged net from u_ray_gen.ray_y_6[3] than the extraction did, took
+# the scan path to sin_lon[13] as repaired, and sign-off found +5.7 ps. The
+# extraction is therefore read again, and each endpoint that is still short
+# of the hold margin gets a buffer in front of its pin, placed at the pin.
+# A buffer's own new net has no parasitics, which errs toward less delay.
+# Endpoints without room for the buffer's delay in setup are left alone.
+foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(SPEF_FILE)
+}
+lassign [eco_slack extracted] setup_extracted hold_extracted
+
+set hold_buffer  BUFx2_ASAP7_75t_L
+set setup_room   [expr {$setup_margin + 30}]
+set dbu          [$block getDbUnitsPerMicron]
+set hold_buffers 0
+set kept         {}
+for {set round 1} {$round <= 3} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $hold_margin \
+                  -group_path_count 100000 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+        break
+    }
+    set pins {}
+    foreach end $ends {
+        set pin [$end pin]
+        if {[lsearch -exact $pins $pin] < 0} {
+            lappend pins $pin
+        }
+    }
+    set inserted 0
+    foreach pin $pins {
+        if {[lsearch -exact $kept $pin] >= 0} {
+            continue
+        }
+        if {[$pin is_top_level_port]} {
+            lappend kept $pin
+            puts "eco: port [get_full_name $pin] kept"
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < $setup_room} {
+            lappend kept $pin
+            puts "eco: [get_full_name $pin] kept, setup slack $setup ps"
+            continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        incr hold_buffers
+        insert_buffer -buffer_cell $hold_buffer -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_hold_$hold_buffers -net_name eco_hold_net_$hold_buffers
+        incr inserted
+    }
+    lassign [eco_slack "round$round"] setup_after hold_after
+    puts "eco: round $round, $inserted hold buffers at [llength $pins] endpoints"
+    if {$inserted == 0} {
+        break
+    }
+}
+if {$hold_buffers > 0} {
+    set hold_repaired 1
+}
+
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
 if {!$setup_repaired && !$hold_repaired} {
     eco_pass_through "repair found no change to make"
@@ -167,4 +237,7 @@ puts [format "eco:   cells added          %8d" $cells_added]
 puts [format "eco:   nets with new guides %8d" $rerouted]
 puts [format "eco:   setup slack before   %8.1f ps" $setup_before]
 puts [format "eco:   hold slack before    %8.1f ps" $hold_before]
+puts [format "eco:   hold on extraction   %8.1f ps" $hold_extracted]
+puts [format "eco:   hold buffers added   %8d" $hold_buffers]
+puts [format "eco:   endpoints kept       %8d" [llength $kept]]
 puts "eco: 5_4_eco_repaired.odb written for detailed routing"
