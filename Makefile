@@ -134,13 +134,17 @@ WRITE_VIEWS := $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
                ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef VIEWS_DIR=$(VIEWS)
 
 # One corner a session. The first session of each corner records the input
-# slews under the whole SDC, and the second writes the model at those slews.
+# slews under the whole SDC, the second writes the model at those slews, and
+# the third sets its port arcs to flat timing, in a model for setup and one
+# for hold.
 views: gds
 	@mkdir -p $(VIEWS)
 	$(WRITE_VIEWS) CORNERS=slow VIEWS_STEP=slews
 	$(WRITE_VIEWS) CORNERS=slow VIEWS_STEP=models
+	$(WRITE_VIEWS) CORNERS=slow VIEWS_STEP=arcs
 	$(WRITE_VIEWS) CORNERS=fast VIEWS_STEP=slews
 	$(WRITE_VIEWS) CORNERS=fast VIEWS_STEP=models
+	$(WRITE_VIEWS) CORNERS=fast VIEWS_STEP=arcs
 	cp $(RESULTS)/6_final.gds $(VIEWS)/comber_dwu.gds
 	cp $(RESULTS)/6_final.v $(VIEWS)/comber_dwu.v
 	cp $(RESULTS)/6_final.spef $(VIEWS)/comber_dwu.spef
@@ -169,7 +173,8 @@ compare-views: views
 	            COMPARE_STEP=$$step COMPARE_DIR=$(COMPARE) COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) \
 	            COMPARE_SDC=$(CURDIR)/flow/constraints/func.sdc \
 	            ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
-	            MODEL_LIB=$(VIEWS)/comber_dwu_$$corner.lib MODEL_LEF=$(VIEWS)/comber_dwu.lef \
+	            MODEL_LIB=$(VIEWS)/comber_dwu_$$corner.lib MODEL_MIN_LIB=$(VIEWS)/comber_dwu_$${corner}_min.lib \
+	            MODEL_LEF=$(VIEWS)/comber_dwu.lef \
 	            || { status=1; break; }; \
 	    done; \
 	done; \

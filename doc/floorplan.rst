@@ -491,8 +491,8 @@ set in ``flow/config.mk``. Neither is set there yet, so the defaults apply.
      - ``SETUP_SLACK_MARGIN`` (10)
      - setup slack aimed at, at every corner
    * - ``ECO_HOLD_MARGIN``
-     - 12
-     - hold slack aimed at, at every corner, 2 ps above the margin handed
+     - 14
+     - hold slack aimed at, at every corner, 4 ps above the margin handed
        off
 
 When the worst setup and hold slack at every corner are within their
@@ -504,7 +504,29 @@ Otherwise setup is repaired by sizing and pin swaps, and hold by buffers.
 Buffering, buffer removal and cloning are not used for setup, because they
 rebuild a net from its global route, which a routed database holds only in
 part, and they stop with RSZ-0074. The global router records each net that
-the repair touches. New and resized cells are legalised together with the
+the repair touches.
+
+The resizer times the nets next to its edits on placement estimates, and
+it does so again in every later round. On R14's route it estimated the
+unchanged net from ``u_ray_gen.ray_y_6[3]`` (5.2 fF extracted, 57 um long)
+with 8 ps more clock-to-output than the extraction gave, counted the scan
+path to ``u_ray_gen.sin_lon[13]`` at 18.4 ps as repaired, and sign-off of
+R15 read it at +5.7 ps. The SPEF is therefore read again after the resizer,
+and each endpoint still under the aim gets a ``BUFx2_ASAP7_75t_L`` in front
+of its pin, placed at the pin, in up to three rounds. An endpoint whose
+setup slack at SS is under the setup margin plus 30 ps, or a port, is left
+as it is and listed. The new buffer's own net has no parasitics until it is
+routed, which errs towards less delay. On R14's route the resizer found 313
+endpoints under 14 ps, and the SPEF then showed 12 of them still under it
+(worst 7.1 ps). The 12 buffers took the worst to 14.0 ps with setup at SS
+unchanged at 15.5 ps.
+
+The aim of 14 ps is set by the reroute that follows. Routing every net
+again from its guides moved FF hold by more than 2 ps on 103 of 21,410
+endpoints between 12 and 30 ps, by more than 4 ps on 8 and by at most
+6.9 ps (R14's route against R15's, both extracted). The aim keeps the 4 ps
+above the margin. A higher aim would buffer far more paths: on R14's route 3,950 endpoints
+were under 17 ps at FF, against 309 under 14 ps. New and resized cells are legalised together with the
 cells in their way, or every cell is legalised where the rows are too full
 for that. Each standard cell then takes its row's orientation, because
 incremental legalisation leaves a new cell that already stands on a free

@@ -532,94 +532,130 @@ because the macro power is assumed. The chip's own drop up to the pins comes
 on top, so the chip budget must leave the block its 3%. For a chip budget of
 5%, for example, the chip grid may drop at most 2% up to the block's pins.
 
-7 Liberty model against flat timing
-===================================
+7 Liberty models against flat timing
+====================================
 
-``make compare-views`` times each Liberty model in a wrapper under the
+Each corner has two models, ``comber_dwu_CORNER.lib`` for setup and
+``comber_dwu_CORNER_min.lib`` for hold. A chip reads the first with
+``read_liberty -max`` and the second with ``-min``. They differ only in the
+clock-to-output arcs, which give the latest path in the first and the
+earliest in the second. The setup and hold constraints at the inputs are
+the same in both.
+
+The models are built in three sessions a corner (``make views``,
+``scripts/write_views.tcl``). The first records the input slews that the
+SDC's drivers give, and the second writes the model with OpenSTA's
+``write_timing_model`` at those slews. That command leaves the SDC's
+derates out of the setup and hold constraints, and writes one
+clock-to-output arc for each output, from the latest path. On run R11's
+views the models therefore read 7.6 to 39.3 ps more slack than flat timing
+at the input groups and up to 134.7 ps more hold at the outputs. The third
+session times the block flat at zero port delay and without uncertainty,
+and sets the arcs from that timing as follows.
+
+* Each setup and hold constraint takes its flat value with the SDC's
+  derates, because a chip derates no constraint.
+* Each clock-to-output table is shifted so that at the SDC's load of 4 fF
+  it gives the flat arrival without derates, the latest in the setup model
+  and the earliest in the hold model. A chip derates these arcs itself.
+  The slope over load stays as ``write_timing_model`` wrote it.
+* ``scan_en`` has constraints against both clocks, and each is timed with
+  only that clock's delay at the port.
+
+``make compare-views`` times each pair of models in a wrapper under the
 functional SDC and compares it with flat timing of the final netlist and
 SPEF, at SS and at FF, each in a session of its own. Both use the same
 clocks, port delays, drivers and loads. The port delays of the SDC count
 from a register inside the block, so that register's early and late arrival
 from the flat run is added to the delays that the model is timed with. The
-worst slack of each port group is compared, as listed in the following
-table, and the check fails where a group has no path in either view or the
-model differs from flat timing by more than 4 ps. Each cell of the table
-gives the setup difference and then the hold difference, in ps, from run
-R11. A positive difference means the model reads more slack than flat
-timing. The check failed at every input group and at every output's hold,
-and output setup agrees within 1.1 ps. The reset's setup is held by a
-maximum delay that ignores clock latency, which the model does not carry.
+reset's maximum delay ignores clock latency, and with it the arrival that
+was added to an output's delay, so each path from ``core_rst_n`` to such an
+output gets its own maximum delay, shortened by that arrival. The worst
+slack of each port group is compared, and the check fails where a group has
+no path in either view or the model differs from flat timing by more than
+4 ps.
+
+The following table gives the flat slack of each group in ps, with the
+model's difference in parentheses, from the views of run R15's database.
+A positive difference means that the model reads more slack. Every group
+agrees within 1.9 ps at SS and 0.7 ps at FF. The models as
+``write_timing_model`` wrote them failed the same check on R15's database,
+by up to 415 ps at the reset's setup and 133 ps at the AXI outputs' hold.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 44 21 21
+   :widths: 28 18 18 18 18
 
-   * - Group
-     - Ports
-     - SS, model minus flat
-     - FF, model minus flat
-   * - inputs
-     - ``axi_*`` inputs, setup and hold
-     - +32.5, +25.7
-     - +18.2, +14.8
-   * -
-     - ``px_ready``, setup and hold
-     - +34.9, +25.4
-     - +19.6, +15.6
-   * -
-     - ``ahb_*`` inputs, setup and hold
-     - +39.3, +13.3
-     - +24.0, +7.6
-   * -
-     - ``core_rst_n``, ``fab_rst_n``, setup and hold
-     - +417.6, +15.7
-     - +246.4, +8.7
-   * -
-     - ``scan_in``, ``scan_en``, setup and hold
-     - +33.7, +22.7
-     - +15.4, +13.4
-   * - outputs
-     - ``axi_*`` outputs, setup and hold
-     - -0.0, +134.7
-     - -0.1, +81.4
-   * -
-     - ``px_*`` outputs, setup and hold
-     - +0.2, +18.5
-     - +0.3, +9.6
-   * -
-     - ``ahb_*`` outputs, setup and hold
-     - +0.3, +17.3
-     - +1.1, +8.1
-   * -
-     - ``irq``, setup and hold
-     - +0.2, +12.5
-     - +0.2, +5.8
-   * -
-     - ``scan_out``, setup and hold
-     - +0.3, +21.3
-     - +0.3, +10.4
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``axi_*`` inputs
+     - 63.8 (+0.9)
+     - 52.8 (+0.3)
+     - 237.6 (+0.4)
+     - 17.1 (+0.1)
+   * - ``px_ready``
+     - 119.4 (+0.8)
+     - 59.9 (+0.5)
+     - 307.6 (+0.2)
+     - 16.6 (+0.2)
+   * - ``ahb_*`` inputs
+     - 674.1 (+0.6)
+     - 43.8 (+0.4)
+     - 942.8 (+0.2)
+     - 16.0 (+0.2)
+   * - ``core_rst_n``, ``fab_rst_n``
+     - 102.4 (-1.0)
+     - 56.4 (+0.4)
+     - 247.4 (-0.6)
+     - 21.9 (+0.1)
+   * - ``scan_in``, ``scan_en``
+     - 110.0 (+0.9)
+     - 30.7 (+0.3)
+     - 279.6 (+0.4)
+     - 14.2 (+0.1)
+   * - ``axi_*`` outputs
+     - 64.4 (-0.0)
+     - 135.8 (+0.7)
+     - 210.8 (-0.1)
+     - 63.8 (+0.2)
+   * - ``px_*`` outputs
+     - 196.3 (+0.6)
+     - 104.2 (+0.6)
+     - 337.4 (+0.6)
+     - 56.6 (+0.0)
+   * - ``ahb_*`` outputs
+     - 446.1 (+0.3)
+     - 122.9 (+1.9)
+     - 854.5 (+0.5)
+     - 60.2 (-0.2)
+   * - ``irq``
+     - 1227.6 (+0.2)
+     - 118.1 (+0.8)
+     - 1298.9 (+0.2)
+     - 56.6 (+0.2)
+   * - ``scan_out``
+     - 145.4 (+0.3)
+     - 84.0 (+0.7)
+     - 271.0 (+0.3)
+     - 40.8 (+0.2)
 
-The model is written by OpenSTA's ``write_timing_model``, which shapes the
-differences to expect as follows:
 
-* The model has no on-chip variation. The timer sets the SDC's 5% derates
-  aside while it writes the model, so a setup or hold constraint at an input
-  is the nominal difference between the data path and the clock's insertion
-  delay. Flat timing derates both, so the model is optimistic at inputs, in
-  setup and in hold, by about 5% of the insertion delay plus 5% of the path
-  from the pin to the first register. A chip that derates the model derates
-  its clock-to-output arcs but not its constraints.
-* Each output has one clock-to-output arc, written from the latest path,
-  and the chip's hold check uses it too. Hold at an output is optimistic by
-  the spread between its shortest and longest path. The block's outputs are
-  driven by a register through a buffer, so the spread is that of the
-  registers' clock arrivals and of rise against fall.
-* The arcs are scalar in the input slew. The models are written at the slew
-  that the SDC's driver gives each input, and a chip clock edge sharper or
-  slower than that moves every arc of that clock.
+The models have the following limits.
+
+* The arcs are scalar in the input slew. A chip clock edge sharper or
+  slower than the SDC driver's moves every arc of that clock.
+* The clock-to-output tables are matched at 4 fF only.
 * The constraint from ``core_rst_n`` is written under the SDC's maximum
   delay, which ignores clock latency. It holds only where the chip bounds
-  that path in the same way.
+  that path in the same way. Its combinational arcs to the valid outputs
+  are ``write_timing_model``'s, from the latest path, in both models.
+* A chip that derates the clock-to-output arcs derates the block's clock
+  and data path with one factor, while flat timing derates the SRAM arcs
+  by 10%. An output path through an SRAM would read differently. Which
+  output paths pass an SRAM was not checked.
 
 8 Hold margin handed off
 ========================
@@ -644,20 +680,18 @@ does not see, as derived below.
   of the margin.
 
 The margin is therefore 6 + 4 = 10 ps. Paths inside the block need only the
-first term, so they have 4 ps to spare. Where run R11's comparison shows a
-model error over 4 ps (section 7), the chip must add the excess at those
-ports or time them flat. R11's comparison exceeds 4 ps at every input group
-and at every output's hold, so until the models are mended the chip should
-time the block's ports flat.
+first term, so they have 4 ps to spare. On the views of run R15's database
+every port group of the models agrees with flat timing within 1.9 ps
+(section 7), so a chip may time the block's ports on its models.
 
 Run R15 reached +5.7 ps of hold slack at FF, short of the margin. The
-closure-edit stage repairs hold on the extracted parasitics of the routed
-block (``flow/eco.tcl``) to 12 ps, 2 ps above the margin, and in R15 it
-reached 12.0 ps on that estimate. It then routes every signal net again
-from its guides, so the sign-off extraction reads other parasitics than
-the repair did, and it found +5.7 ps on the scan path from
-``u_ray_gen.ray_y_6[3]`` to ``u_ray_gen.sin_lon[13]``. The margin is
-therefore not yet reached on a routed database.
+closure-edit stage repaired hold to 12.0 ps on the resizer's own estimate,
+which times the nets beside its edits on placement estimates, and sign-off
+found the scan path from ``u_ray_gen.ray_y_6[3]`` to
+``u_ray_gen.sin_lon[13]`` at +5.7 ps, with no buffer on it. From commit
+212c48f the stage reads the extraction again after the resizer, buffers
+each endpoint still under its aim of 14 ps, and keeps 4 ps of the aim for
+the reroute that follows.
 
 9 Views
 =======
@@ -684,12 +718,17 @@ corners loaded the fast model takes the slow corner's clock-to-output.
        obstructions over M1 to M9. It has no antenna data, so the chip must
        check antennas on the nets into the block in its own GDS.
    * - ``comber_dwu_slow.lib``, ``comber_dwu_fast.lib``
-     - chip timing at SS (0.63 V, 100 C) and FF
+     - chip setup timing at SS (0.63 V, 100 C) and FF, read with
+       ``read_liberty -max``
      - Written from the functional SDC without its drivers and loads, with
-       the clock source latency at zero and ``scan_en`` left free, so it
-       carries shift paths too and the chip sets ``scan_en`` by case
-       analysis. Section 7 gives its limits. Arcs through an SRAM are
-       estimates.
+       the clock source latency at zero and ``scan_en`` left free, so they
+       carry shift paths too and the chip sets ``scan_en`` by case
+       analysis. Port arcs are set to flat timing (section 7, which gives
+       their limits). Arcs through an SRAM are estimates.
+   * - ``comber_dwu_slow_min.lib``, ``comber_dwu_fast_min.lib``
+     - chip hold timing at SS and FF, read with ``read_liberty -min``
+     - As the setup models, with each clock-to-output arc from the earliest
+       path.
    * - ``comber_dwu.v``
      - simulation, equivalence and flat timing
      - Final netlist with scan stitched and physical-only cells removed.

@@ -33,12 +33,13 @@ is rebuilt from the repository and the installed tools.
    * - ``views/comber_dwu.lef``
      - ``make views``
      - abstract, pins on M5 and M9, obstructions on M1 to M9
-   * - ``views/comber_dwu_slow.lib``
+   * - ``views/comber_dwu_slow.lib``, ``views/comber_dwu_slow_min.lib``
      - ``make views``
-     - timing model at SS (0.63 V, 100 C), functional mode
-   * - ``views/comber_dwu_fast.lib``
+     - timing models at SS (0.63 V, 100 C) for setup and for hold,
+       functional mode
+   * - ``views/comber_dwu_fast.lib``, ``views/comber_dwu_fast_min.lib``
      - ``make views``
-     - timing model at FF, functional mode
+     - timing models at FF for setup and for hold, functional mode
    * - ``views/comber_dwu.v``
      - ``make views``
      - final netlist with scan

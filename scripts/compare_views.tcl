@@ -103,6 +103,7 @@ if {$step eq "flat"} {
 
     set arrivals {}
     set reference_clocks {}
+    set output_late {}
     set lines {}
     foreach line [split $constraints "\n"] {
         if {[string match "current_design *" $line]} continue
@@ -119,6 +120,9 @@ if {$step eq "flat"} {
             dict set reference_clocks $pin $clock
         }
         lassign [dict get $arrivals $pin] early late
+        if {$direction eq "output" && [regexp {\[get_ports \{([^\}]+)\}\]} $after -> port]} {
+            dict set output_late $port $late
+        }
         set words " $before $after "
         set sign [expr {$direction eq "input" ? 1 : -1}]
         # A delay with neither -max nor -min holds for both, so it is split
@@ -137,6 +141,22 @@ if {$step eq "flat"} {
     }
     if {![dict size $arrivals]} {
         error "compare_views: no port delay of $::env(COMPARE_SDC) has a reference pin"
+    }
+
+    # A maximum delay that ignores clock latency from an input also ignores
+    # the reference arrival of an output's delay, which the model's folded
+    # delay holds. In run R15 the reset's path to axi_arvalid so read 415 ps
+    # more slack on the model. Each such path to an output gets its own
+    # maximum delay, shortened by the arrival that was folded in.
+    foreach line $lines {
+        if {![regexp {^set_max_delay -ignore_clock_latency -from (\[get_ports \{[^\}]+\}\]) ([-0-9.]+)$} \
+                $line -> from limit]} {
+            continue
+        }
+        dict for {port late} $output_late {
+            lappend lines [format "set_max_delay -ignore_clock_latency -from %s -to \[get_ports {%s}\] %.4f" \
+                $from $port [expr {$limit - $late}]]
+        }
     }
 
     # Insertion delay at the port registers, from the clock pin with its SDC driver
@@ -172,14 +192,16 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_lef $::env(MODEL_LEF)
-read_liberty -corner $corner $::env(MODEL_LIB)
+read_liberty -corner $corner -max $::env(MODEL_LIB)
+read_liberty -corner $corner -min $::env(MODEL_MIN_LIB)
 
-set model_cell [get_lib_cells -quiet */$design]
+set library [file rootname [file tail $::env(MODEL_LIB)]]
+set model_cell [get_lib_cells -quiet $library/$design]
 if {[llength $model_cell] != 1} {
     error "compare_views: $::env(MODEL_LIB) has no single cell $design"
 }
 set model_pins {}
-foreach pin [get_lib_pins */$design/*] {
+foreach pin [get_lib_pins $library/$design/*] {
     lappend model_pins [get_name $pin]
 }
 

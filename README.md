@@ -82,18 +82,20 @@ passes through a macro is an estimate.
   on R14's route to `SIGNOFF PASS`. The next step is one more
   uninterrupted run, which R14's stage times put at about 4 h 10 min with
   the sign-off. No stage has passed 40 GB (24.9 GB at most).
-- Hold at FF is +5.7 ps in R15 against the 10 ps margin. The closure edit
-  repairs to 12 ps on the parasitics of the route and then routes every
-  signal net again, which moves the parasitics that the repair was judged
-  on. It gained 2.0 ps over the route's +3.7 ps.
+- Hold at FF is +5.7 ps in R15 against the 10 ps margin. The resizer in the
+  closure edit timed the unchanged net from `u_ray_gen.ray_y_6[3]` on a
+  placement estimate with 8 ps more clock-to-output than its extraction,
+  counted the scan path to `sin_lon[13]` as repaired and left it without a
+  buffer. From 212c48f the stage reads the extraction again after the
+  resizer and buffers each endpoint still under its aim, now 14 ps
+  ([doc/floorplan.rst](doc/floorplan.rst), section 8).
 - A hold margin of 24 ps at global route was tried in R12 and dropped: it
   found 14,401 endpoints under it against 980 at 15 ps.
-- `make compare-views` fails. On R11's views the Liberty models read 7.6 to
-  39.3 ps more slack than flat timing at the input groups and up to
-  134.7 ps more hold at the outputs, against a 4 ps tolerance. Output setup
-  agrees within 1.1 ps. A single-corner model has one clock latency for each
-  constraint and one arc for each output, so the chip should time the
-  block's ports flat.
+- The Liberty models now have their port arcs set to flat timing, with a
+  second model a corner for hold, and `make compare-views` passes on the
+  views of R15's database, within 1.9 ps at SS and 0.7 ps at FF
+  ([runs/r15_views.rst](runs/r15_views.rst)). The models as
+  `write_timing_model` writes them failed it by up to 415 ps.
 - Release 1.0 is not made, and `signoff run --release` has not been run.
 - The RTL is about three times the size that the requirements estimated,
   mainly in the ray generator, the lens mapper and the corrector's corner
@@ -142,7 +144,7 @@ jemalloc (Debian's `libjemalloc2`, preloaded for detailed routing).
 | `bash .ci/run` | the landing checks: `signoff run signoff/comber_dwu.toml --only lock,design,bench,coverage,mutants` on 6 cores beside `make place` on 8, then `make check-floorplan`, `make check-scan` and `signoff run --early` on the placed database. `CI_FUNCTION_JOBS` and `CI_PLACE_CORES` set other core counts. |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow into `build/flow`, each stage rerun when the content of its inputs changes. `make eco` repairs timing on the extracted routed database and passes it through unchanged when there is nothing to repair |
 | `make eco-test` | runs the eco stage on the kit's stock gcd design in `build/eco_test`: pass-through, two repairs and a run that must fail |
-| `make views` | the hand-off views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC) in `build/flow/views` |
+| `make views` | the hand-off views (GDS, LEF, Liberty for setup and for hold at SS and FF, netlist, SPEF, SDC) in `build/flow/views` |
 | `make compare-views` | times the Liberty models against flat timing of the final netlist and SPEF at each port group, at SS and FF, into `build/flow/compare_views` |
 | `make signoff` | builds every stage to GDS, runs `signoff run signoff/comber_dwu.toml` with the project's own checks beside it, each to its verdict (`SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-scan` | hold the placed design to the floorplan and scan chain targets |
