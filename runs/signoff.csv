@@ -9,16 +9,16 @@ comber_dwu,bench_stall_cycles,1107
 comber_dwu,bench_tile_fills,277
 comber_dwu,bench_workload_end_ns,43272
 comber_dwu,bench_workload_start_ns,10508.9
-comber_dwu,cell_area_um2,22462.3
+comber_dwu,cell_area_um2,22480.1
 comber_dwu,core_area_um2,50661.9
 comber_dwu,die_area_um2,52666.9
 comber_dwu,excepted_endpoints,6898
 comber_dwu,exceptions,16
-comber_dwu,hold_slack_ns,0.005698
+comber_dwu,hold_slack_ns,0.0115
 comber_dwu,max_delays_ns,13.409
 comber_dwu,period_ns,0.909
-comber_dwu,power_mw,104.608
-comber_dwu,setup_slack_ns,0.016439
+comber_dwu,power_mw,104.621
+comber_dwu,setup_slack_ns,0.015141
 comber_dwu,synth_cells,151311
 comber_dwu,timed_endpoints,75967
-comber_dwu,wire_length_um,732961
+comber_dwu,wire_length_um,733286
