@@ -597,5 +597,7 @@ On comber_dwu (run R11) the stage found +4.6 ps of hold at FF against its
 global routes before its incremental route stopped. In runs R14 and R15 the
 same repair was routed from guides in seven passes to no violation, in
 1 h 4 min to 1 h 10 min and 24.4 GB on 12 threads, and sign-off of R15
-then read +5.7 ps at FF, because the route moved the parasitics that the
-repair was judged on.
+then read +5.7 ps at FF on a path that the resizer had taken as repaired.
+In run R16 the stage as of 212c48f added 333 cells, 12 of them on the
+extraction's account, routed in eight passes to no violation in 49 min, and
+sign-off read +11.5 ps at FF.

@@ -26,39 +26,37 @@ estimates.
      - Note
    * - Throughput, sustained workload
      - 0.8524 pixels a cycle
-     - R11
+     - R16
      - testbench
    * - Latency, ray to pixel
      - 58 core_clk cycles
-     - R11
+     - R16
      - testbench
    * - Setup slack at SS, 909 ps
-     - +19.0 ps
-     - R11
+     - +15.1 ps
+     - R16
      - estimate
    * - Hold slack at FF
-     - +4.6 ps
-     - R11
+     - +11.5 ps (+12.5 ps beyond the SRAMs)
+     - R16
      - estimate
    * - Power at TT, workload
      - 104.6 mW
-     - R11
+     - R16
      - estimate
    * - Static IR drop
-     - 1.44% VDD, 1.56% VSS
-     - R11
+     - 1.45% VDD, 1.56% VSS
+     - R16
      - estimate
    * - Cells
-     - 166,289
-     - R11
+     - 166,622
+     - R16
      -
 
-The figures of this section, sections 3 and 6 are run R11's. Run R15
-ended ``SIGNOFF PASS`` with +16.4 ps of setup at SS, +5.7 ps of hold at FF,
-1.45% and 1.56% of drop and 104.6 mW, but it reran only the closure edit
-and the later stages on another run's route, and its hold slack at FF is
-short of the margin of section 8.
-The README gives the state of the last run.
+Run R16 is the sign-off run: one uninterrupted ``make signoff`` from an
+empty build folder of commit 212c48f, which ended ``SIGNOFF PASS``. The
+figures of this section and of sections 3, 5 and 6 are its own, and the
+views of section 9 are built from its database.
 
 2 Outline and pins
 ==================
@@ -318,7 +316,7 @@ section 3.2. The insertion delay is the arrival, from the clock pin driven
 by the SDC's ``BUFx2_ASAP7_75t_R``, at the register that the port delays
 count from (the one nearest the mean). ``make compare-views`` writes it to
 ``build/flow/compare_views/clock_reference_CORNER.csv``, and it is given for
-each clock in the following table, from run R11.
+each clock in the following table, from run R16.
 
 .. list-table::
    :header-rows: 1
@@ -328,18 +326,18 @@ each clock in the following table, from run R11.
      - Insertion at SS, early and late
      - Insertion at FF, early and late
    * - ``core_clk``
-     - 364.6 and 418.6 ps
-     - 216.1 and 247.0 ps
+     - 363.7 and 417.3 ps
+     - 215.4 and 245.8 ps
    * - ``fab_clk``
-     - 182.4 and 211.1 ps
-     - 105.1 and 120.9 ps
+     - 182.4 and 210.9 ps
+     - 105.1 and 120.6 ps
 
 The skew within core_clk is the spread of the rising arrival over every
 register and SRAM clock pin, each arrival taken midway between its early and
-late value. It was 73.1 ps at SS and 41.4 ps at FF in run R11, against 80 ps
+late value. It was 73.4 ps at SS and 41.5 ps at FF in run R16, against 80 ps
 allowed. The sign-off clocks check holds the registers on port paths near
-the mean arrival at every corner, and it passed in run R11 (port skew
-24.6 ps). The Liberty
+the mean arrival at every corner, and it passed in run R16 (port skew
+23.9 ps). The Liberty
 models carry each clock's insertion delay inside their arcs, so a chip timed
 on them needs no latency of its own for the block.
 
@@ -479,7 +477,7 @@ table.
      - out
      - chain outputs
 
-The chains of run R11, the same as those of R10, are given in the following
+The chains of run R16, the same as those of R10 and R11, are given in the following
 table. They are stitched by location after global placement, and the core_clk flops are shared evenly
 among chains 0 to 14. The chain order is written by the flow to
 ``scan_chains.txt`` in its reports. The synchronizer flops are on no chain.
@@ -511,7 +509,7 @@ load. The tester's budget is 5 ns on each scan input and output in shift
 mode, counted as in section 3.2. The kit's scan flop has only an inverted
 output, so every stage inverts, and a bit reaches ``scan_out[i]`` after N
 shifts, inverted when the chain length N is odd. A pattern shifted through
-every chain of the run R11 netlist came out intact.
+every chain of the run R16 netlist came out intact.
 
 6 Power
 =======
@@ -525,7 +523,7 @@ strap.
 
 The block's static IR drop is measured from its M9 pins, each held at the
 supply along its whole length, so the drop assumed at the pins is zero. The
-limit is 3% per rail at TT (21 mV at 0.70 V). Run R11 measured 1.44% on VDD
+limit is 3% per rail at TT (21 mV at 0.70 V). Run R16 measured 1.45% on VDD
 and 1.56% on VSS, at the workload's power of 104.6 mW with 3 mW for each tile
 macro and 1 mW for each gain macro assumed. Both figures are estimates,
 because the macro power is assumed. The chip's own drop up to the pins comes
@@ -576,11 +574,12 @@ no path in either view or the model differs from flat timing by more than
 4 ps.
 
 The following table gives the flat slack of each group in ps, with the
-model's difference in parentheses, from the views of run R15's database.
+model's difference in parentheses, from the views of run R16's database.
 A positive difference means that the model reads more slack. Every group
-agrees within 1.9 ps at SS and 0.7 ps at FF. The models as
+agrees within 2.9 ps at SS and 0.6 ps at FF. The models as
 ``write_timing_model`` wrote them failed the same check on R15's database,
-by up to 415 ps at the reset's setup and 133 ps at the AXI outputs' hold.
+by up to 415 ps at the reset's setup and 133 ps at the AXI outputs' hold
+(run record R15 views).
 
 .. list-table::
    :header-rows: 1
@@ -592,56 +591,55 @@ by up to 415 ps at the reset's setup and 133 ps at the AXI outputs' hold.
      - FF setup
      - FF hold
    * - ``axi_*`` inputs
-     - 63.8 (+0.9)
-     - 52.8 (+0.3)
-     - 237.6 (+0.4)
-     - 17.1 (+0.1)
+     - 62.8 (+0.9)
+     - 51.1 (+0.3)
+     - 237.0 (+0.4)
+     - 15.9 (+0.1)
    * - ``px_ready``
-     - 119.4 (+0.8)
-     - 59.9 (+0.5)
-     - 307.6 (+0.2)
-     - 16.6 (+0.2)
+     - 99.9 (+0.8)
+     - 75.9 (+0.5)
+     - 297.7 (+0.2)
+     - 22.4 (+0.1)
    * - ``ahb_*`` inputs
-     - 674.1 (+0.6)
-     - 43.8 (+0.4)
-     - 942.8 (+0.2)
-     - 16.0 (+0.2)
+     - 672.7 (+0.6)
+     - 44.1 (+0.4)
+     - 941.5 (+0.2)
+     - 16.2 (+0.2)
    * - ``core_rst_n``, ``fab_rst_n``
-     - 102.4 (-1.0)
-     - 56.4 (+0.4)
-     - 247.4 (-0.6)
-     - 21.9 (+0.1)
+     - 105.2 (-1.0)
+     - 56.0 (+0.4)
+     - 250.0 (-0.6)
+     - 21.2 (+0.1)
    * - ``scan_in``, ``scan_en``
-     - 110.0 (+0.9)
-     - 30.7 (+0.3)
-     - 279.6 (+0.4)
-     - 14.2 (+0.1)
+     - 91.6 (+0.9)
+     - 29.2 (+0.3)
+     - 284.9 (+0.4)
+     - 16.7 (+0.1)
    * - ``axi_*`` outputs
-     - 64.4 (-0.0)
-     - 135.8 (+0.7)
-     - 210.8 (-0.1)
-     - 63.8 (+0.2)
+     - 67.8 (-0.0)
+     - 136.9 (+0.7)
+     - 213.7 (-0.1)
+     - 64.5 (+0.2)
    * - ``px_*`` outputs
-     - 196.3 (+0.6)
-     - 104.2 (+0.6)
-     - 337.4 (+0.6)
-     - 56.6 (+0.0)
+     - 197.1 (+0.4)
+     - 108.0 (+0.6)
+     - 338.0 (+0.3)
+     - 59.5 (+0.0)
    * - ``ahb_*`` outputs
-     - 446.1 (+0.3)
-     - 122.9 (+1.9)
-     - 854.5 (+0.5)
-     - 60.2 (-0.2)
+     - 448.6 (+0.3)
+     - 123.0 (+2.9)
+     - 862.9 (+0.5)
+     - 61.5 (-0.2)
    * - ``irq``
-     - 1227.6 (+0.2)
-     - 118.1 (+0.8)
-     - 1298.9 (+0.2)
-     - 56.6 (+0.2)
+     - 1228.2 (+0.2)
+     - 117.6 (+0.8)
+     - 1299.2 (+0.2)
+     - 56.3 (+0.2)
    * - ``scan_out``
-     - 145.4 (+0.3)
-     - 84.0 (+0.7)
-     - 271.0 (+0.3)
-     - 40.8 (+0.2)
-
+     - 146.8 (+0.3)
+     - 84.8 (+0.7)
+     - 271.7 (+0.3)
+     - 41.1 (+0.2)
 
 The models have the following limits.
 
@@ -680,18 +678,21 @@ does not see, as derived below.
   of the margin.
 
 The margin is therefore 6 + 4 = 10 ps. Paths inside the block need only the
-first term, so they have 4 ps to spare. On the views of run R15's database
-every port group of the models agrees with flat timing within 1.9 ps
+first term, so they have 4 ps to spare. On the views of run R16's database
+every port group of the models agrees with flat timing within 2.9 ps
 (section 7), so a chip may time the block's ports on its models.
 
 Run R15 reached +5.7 ps of hold slack at FF, short of the margin. The
-closure-edit stage repaired hold to 12.0 ps on the resizer's own estimate,
-which times the nets beside its edits on placement estimates, and sign-off
-found the scan path from ``u_ray_gen.ray_y_6[3]`` to
+closure-edit stage had repaired hold to 12.0 ps on the resizer's own
+estimate, which times the nets beside its edits on placement estimates, and
+sign-off found the scan path from ``u_ray_gen.ray_y_6[3]`` to
 ``u_ray_gen.sin_lon[13]`` at +5.7 ps, with no buffer on it. From commit
 212c48f the stage reads the extraction again after the resizer, buffers
 each endpoint still under its aim of 14 ps, and keeps 4 ps of the aim for
-the reroute that follows.
+the reroute that follows. Run R16 reached +11.5 ps at FF, at an SRAM input
+whose view is typical-only, and +12.5 ps beyond the SRAMs. Removal at FF
+was +21.2 ps and the worst output hold +41.1 ps, so the margin holds at
+every port too.
 
 9 Views
 =======

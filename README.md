@@ -9,20 +9,22 @@ block on ASAP7: `core_clk` at 1.1 GHz (909 ps), `fab_clk` at 400 MHz for the
 AHB-Lite configuration port, one mapping lane (the only `LANES` value that
 elaborates), ten SRAM macros.
 
-![comber_dwu after detailed routing and fill, run R15](runs/images/final_r15_small.png)
+![comber_dwu after detailed routing and fill, run R16](runs/images/final_r16_small.png)
 
-Run R15 ended **`SIGNOFF PASS`** for `comber_dwu` in both modes, with every
-own check passing, by `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` at
-commit 8c187b8. The figures below are R15's, from
-[runs/r15_resumed_signoff.rst](runs/r15_resumed_signoff.rst) and
-[runs/signoff.csv](runs/signoff.csv). The block is not yet signed off. The
-sign-off must come from one uninterrupted `make signoff` on a clean
-checkout, and R15 reran only the closure edit and the later stages on the
-route of run R14, which was such a run from an empty build folder of
-88af123 but stopped in the final stage after 3 h 33 min
-([runs/r14_row_orientation.rst](runs/r14_row_orientation.rst)). R15's hold
-at FF is +5.7 ps against the 10 ps margin that the block is handed off with.
-[signoff/pending](signoff/pending) lists what is open.
+`comber_dwu` is signed off. Run R16, one uninterrupted
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an empty build folder
+of a clean clone of commit 212c48f, ended **`SIGNOFF PASS`** for `comber_dwu`
+in both modes with every own check passing, in 3 h 25 min and at most
+24.9 GB of memory in any stage. The figures below are R16's, from
+[runs/r16_one_pass.rst](runs/r16_one_pass.rst) and
+[runs/signoff.csv](runs/signoff.csv). Hold at FF is +11.5 ps, above the
+10 ps margin that the block is handed off with. [signoff/pending](signoff/pending)
+is empty. **Release 1.0** is the commit that carries this README.
+`signoff run signoff/comber_dwu.toml --release` passed on R16's database at
+d4f6f10 (29 checks, the record check among them), after
+`make compare-views` had built the views from that database, and the
+commits after d4f6f10 change documents only. [doc/release.rst](doc/release.rst)
+lists the contents, the figures by run and what was not checked.
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
 frozen first; a55d1a5 is the one change that the rtl check of R09 called
@@ -33,88 +35,70 @@ placement on the frozen RTL (runs R10 and R11).
 
 ## Targets and results
 
-All figures come from the sign-off run and own checks of R15 unless a row
+All figures come from the sign-off run and own checks of R16 unless a row
 says otherwise; runs are recorded in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Bit-exact output | equal to the reference model | 15 of 15 bench runs pass, also on the synthesized and final netlists | R15, signoff bench and gatesim | met |
-| Throughput, sustained workload | at least 0.80 pixels a cycle | 0.8524 | R15, bench `+test=workload` | met |
-| Latency, ray to pixel | at most 72 cycles | 58 | R15, bench `+test=workload` | met |
-| Setup at SS, 909 ps, 5% OCV | slack at least 0 | +16.4 ps | R15, signoff slack | met |
-| Hold at SS, TT and FF | slack at least 0 | +5.7 ps (FF), +15.3 ps (TT), +25.6 ps (SS) | R15, signoff slack | met |
-| Hold margin handed off | 10 ps at FF (integration notes) | +5.7 ps | R15, signoff slack | missed |
-| Skew within core_clk | at most 80 ps | 73.0 ps spread at SS, 41.0 ps at FF | R15, `scripts/clock_skew.tcl` on the final SPEF | met |
-| Clock-pin slew at TT | at most 60 ps | within the limit | R15, signoff clocks | met |
-| Slew and capacitance | Liberty's limits | within the limits | R15, signoff electrical | met |
-| Size | about 50,000 placed cells in the requirements, plan corrected to 150,000 synthesized cells (one lane) | 151,311 synthesized, 166,377 final | R15, signoff size and `scripts/vt_share.tcl` | plan corrected to the measured size |
-| Utilization | 53% at placement, scan in | 53.83% placed | R15, `make check-floorplan` | met |
+| Bit-exact output | equal to the reference model | 15 of 15 bench runs pass, also on the synthesized and final netlists | R16, signoff bench and gatesim | met |
+| Throughput, sustained workload | at least 0.80 pixels a cycle | 0.8524 | R16, bench `+test=workload` | met |
+| Latency, ray to pixel | at most 72 cycles | 58 | R16, bench `+test=workload` | met |
+| Setup at SS, 909 ps, 5% OCV | slack at least 0 | +15.1 ps | R16, signoff slack | met |
+| Hold at SS, TT and FF | slack at least 0 | +11.5 ps (FF), +20.7 ps (TT), +29.2 ps (SS) | R16, signoff slack | met |
+| Hold margin handed off | 10 ps at FF and SS (integration notes) | +11.5 ps at FF, ending at an SRAM input (estimate); +12.5 ps beyond the SRAMs | R16, signoff slack | met |
+| Skew within core_clk | at most 80 ps | 73.4 ps spread at SS, 41.5 ps at FF | R16, `scripts/clock_skew.tcl` on the final SPEF | met |
+| Clock-pin slew at TT | at most 60 ps | 45.9 ps | R16, signoff clocks | met |
+| Slew and capacitance | Liberty's limits | within the limits | R16, signoff electrical | met |
+| Size | about 50,000 placed cells in the requirements, plan corrected to 150,000 synthesized cells (one lane) | 151,311 synthesized, 166,622 final | R16, signoff size and `scripts/vt_share.tcl` | plan corrected to the measured size |
+| Utilization | 53% at placement, scan in | 53.83% placed | R16, `make check-floorplan` | met |
 | Outline | 3:2, south edge long | 281.07 x 187.38 um die | `flow/config.mk` | met |
-| Signal layers | M1 to M7 | M2 to M7 | R15, signoff routing | met |
-| Routing rules | no violation | none | R15, router and signoff routing | met |
-| Static IR drop | at most 3% per rail | 1.45% VDD (10.1 mV), 1.56% VSS (10.9 mV) | R15, signoff ir | met |
-| Power at TT on the workload | (recorded) | 104.6 mW, 57.0 mW of it in the SRAMs (estimate) | R15, signoff power | recorded |
-| SLVT share | at most 35% of cells | 3.70% of the final cells | R15, `scripts/vt_share.tcl` | met |
-| Scan chains | 16, shifting in shift mode | 16 chains shift intact on the final netlist | R15, `scripts/scan_shift_sim.tcl` | met |
-| Control outputs after reset | never unknown | known in all three reset orders, RTL and final netlist | R15, `scripts/reset_x_sim.tcl` | met |
-| Equivalence, structure, crossings | proved, clean | pass on the final netlist | R15 | met |
-| Netlist against RTL | proved or matched over random runs | pass | R15, signoff rtl | met |
-| DRC | no error beyond a stock block's | 0 in the 111 of 551 windows that the deck ran on | R15, signoff drc | met (sampled) |
-| LVS | every pin on its net | pass, traced from the GDS | R15, signoff lvs | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R15, signoff mutants | met |
-| Coverage | 90% of lines and branches | 97.8% and 96.7% | R15, signoff coverage | met |
+| Signal layers | M1 to M7 | M2 to M7 | R16, signoff routing | met |
+| Routing rules | no violation | none | R16, router and signoff routing | met |
+| Static IR drop | at most 3% per rail | 1.45% VDD (10.1 mV), 1.56% VSS (10.9 mV) | R16, signoff ir | met |
+| Power at TT on the workload | (recorded) | 104.6 mW, 56.9 mW of it in the SRAMs (estimate) | R16, signoff power | recorded |
+| SLVT share | at most 35% of cells | 3.70% of the final cells | R16, `scripts/vt_share.tcl` | met |
+| Scan chains | 16, shifting in shift mode | 16 chains shift intact on the final netlist | R16, `scripts/scan_shift_sim.tcl` | met |
+| Control outputs after reset | never unknown | known in all three reset orders, RTL and final netlist | R16, `scripts/reset_x_sim.tcl` | met |
+| Equivalence, structure, crossings | proved, clean | pass on the final netlist | R16 | met |
+| Netlist against RTL | proved or matched over random runs | pass | R16, signoff rtl | met |
+| DRC | no error beyond a stock block's | 0 in the 111 of 551 windows that the deck ran on | R16, signoff drc | met (sampled) |
+| LVS | every pin on its net | pass, traced from the GDS | R16, signoff lvs | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R16, signoff mutants | met |
+| Coverage | 90% of lines and branches | 97.8% and 96.7% | R16, signoff coverage | met |
+| Rebuild in one session | one `make signoff` in at most 6 h, no step above 40 GB | 3 h 25 min, 24.9 GB | R16, `scripts/stage_times.py` | met |
+| Liberty models against flat timing | within 4 ps at every port group (integration notes) | within 2.9 ps at SS and 0.6 ps at FF | R16 database, `make compare-views` at d4f6f10 | met |
 
 The SRAM timing views are typical-only abstracts, so every timing figure that
 passes through a macro is an estimate.
 
 ## What is open
 
-- The sign-off must come from one uninterrupted `make signoff` on a clean
-  checkout. Run R14 was the second such run, from an empty build folder of
-  a clean clone of 88af123 on 12 threads. Its closure edit repaired hold
-  and routed the whole block again from its guides to 0 violations in
-  1 h 10 min and 24.4 GB, and then the final stage's power check stopped
-  it after 3 h 33 min (PSM-0069). Nine new hold buffers stood unflipped in
-  flipped rows, with their supply pins on the other rail, because
-  incremental legalisation keeps the orientation of a cell that is
-  already on a free site. The stage now gives every cell its row's
-  orientation (`flow/row_orient.tcl`), and R15 ran the closure edit again
-  on R14's route to `SIGNOFF PASS`. The next step is one more
-  uninterrupted run, which R14's stage times put at about 4 h 10 min with
-  the sign-off. No stage has passed 40 GB (24.9 GB at most).
-- Hold at FF is +5.7 ps in R15 against the 10 ps margin. The resizer in the
-  closure edit timed the unchanged net from `u_ray_gen.ray_y_6[3]` on a
-  placement estimate with 8 ps more clock-to-output than its extraction,
-  counted the scan path to `sin_lon[13]` as repaired and left it without a
-  buffer. From 212c48f the stage reads the extraction again after the
-  resizer and buffers each endpoint still under its aim, now 14 ps
-  ([doc/floorplan.rst](doc/floorplan.rst), section 8).
-- A hold margin of 24 ps at global route was tried in R12 and dropped: it
-  found 14,401 endpoints under it against 980 at 15 ps.
-- The Liberty models now have their port arcs set to flat timing, with a
-  second model a corner for hold, and `make compare-views` passes on the
-  views of R15's database, within 1.9 ps at SS and 0.7 ps at FF
-  ([runs/r15_views.rst](runs/r15_views.rst)). The models as
-  `write_timing_model` writes them failed it by up to 415 ps.
-- Release 1.0 is not made, and `signoff run --release` has not been run.
+- Nothing stands in signoff/pending. The items below are limits of what
+  was checked, not misses.
+- Every path through an SRAM rests on its typical-only view, so those timing
+  figures are estimates. R16's worst hold path at FF ends at an SRAM input
+  (+11.5 ps); beyond the SRAMs the worst is +12.5 ps.
+- DRC ran on the sample of windows that the command chose.
 - The RTL is about three times the size that the requirements estimated,
   mainly in the ray generator, the lens mapper and the corrector's corner
   caches. The plan was corrected to the measured size.
-- Every path through an SRAM rests on its typical-only view, so those timing
-  figures are estimates. R11's worst hold path at FF ended at an SRAM
-  input, and R15's ends at a flop's scan input.
-- DRC ran on the sample of windows that the command chose.
 - The workload meets 0.80 pixels a cycle only with two probe samples a block
   (`MODE.TWO_PROBES = 1`, the reset value); with one it measured 0.793.
 - The skew check uses the same arrival method as the tree balancing that it
-  judges, now from one shared file (`flow/clock_walk.tcl`).
+  judges, from one shared file (`flow/clock_walk.tcl`).
+- The Liberty models' clock-to-output tables are matched to flat timing at
+  the SDC's 4 fF load only, and the reset's constraint holds only under the
+  SDC's maximum delay (integration notes, section 7).
+- A hold margin of 24 ps at global route was tried in R12 and dropped: it
+  found 14,401 endpoints under it against 980 at 15 ps. The closure edit
+  reaches the margin after routing instead.
 - The landing checks miss their aim of 20 minutes. From a clean clone of
-  88af123 they took 1438 s (the flow through placement 1275 s, the
-  function checks 331 s beside it), run beside the first 26 minutes of
-  R14 on 12 threads, so that is not an idle-machine figure. The flow sets
-  the time. The two timing-driven passes of global placement take about
-  five minutes, and placement with one, virtual or no passes failed the
-  53% +- 1% utilization target in trials, so both passes stay.
+  fda4239 they took 1350 s on 2 and 2 cores beside R16's closure edit, and
+  1438 s from 88af123 on 6 and 8 cores beside R14, so neither is an
+  idle-machine figure. The flow through placement sets the time. The two
+  timing-driven passes of global placement take about five minutes, and
+  placement with one, virtual or no passes failed the 53% +- 1%
+  utilization target in trials, so both passes stay.
 
 ## Tools
 
