@@ -93,9 +93,9 @@ passes through a macro is an estimate.
   found 14,401 endpoints under it against 980 at 15 ps. The closure edit
   reaches the margin after routing instead.
 - The landing checks miss their aim of 20 minutes. From a clean clone of
-  fda4239 they took 1350 s on 2 and 2 cores beside R16's closure edit, and
-  1438 s from 88af123 on 6 and 8 cores beside R14, so neither is an
-  idle-machine figure. The flow through placement sets the time. The two
+  58fe6af on an otherwise idle machine they took 1354 s (the flow through
+  placement 1199 s, the function checks 341 s beside it) on the default
+  6 and 8 cores. The flow through placement sets the time. The two
   timing-driven passes of global placement take about five minutes, and
   placement with one, virtual or no passes failed the 53% +- 1%
   utilization target in trials, so both passes stay.
