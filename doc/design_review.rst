@@ -164,3 +164,129 @@ bench run or flow run that covers it.
      - The second START ends with an ERROR response and changes nothing.
        Software polls ``STATUS.START_PENDING``.
      - ``+test=start_rewrite``
+
+2 ECO 1
+=======
+
+The plan of ECO 1 (Comber-DWU ECO 1, section 1) was reviewed against the
+Specification and the Interface Specification alone, before its RTL was
+written, by working concrete cases through it cycle by cycle. The reference
+model was then run over the camera registers to find other legal settings
+that read outside an image. The following table gives each finding, with
+E1 to E11 from the review and M1 to M3 from the model. The bench run named
+is the patched bench's (``eco/design.json``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Matching the new netlist register by register reaches every staging
+       register's multiplexer, because its select is the changed START
+       term, so about 1,130 multiplexers would be copied and as many
+       removed, against a plan of 20 cells.
+     - Serious
+     - The patch gives new functions to the database nets that carry the
+       changed terms, at the roots of their buffer trees, and drives each
+       root from the copied logic. Every endpoint is then simulated again
+       before the layout is touched.
+     - ``make eco1`` (patch report), sign-off checks ``goals``, ``frozen``
+       and ``equiv`` of ``comber_dwu_eco1``
+   * - E2
+     - The Interface Specification still said that a START with a zero size
+       is taken (sections 3.2, 5.1 and 9.3), and the ID register does not
+       change, so software cannot tell release 1.1 from 1.0.
+     - Serious
+     - The Interface Specification (sections 3.2, 4.4, 5.1, 9.3) and the
+       Specification (section 10.1) state the refusal and the 1 x 1
+       minimum. ID stays as it is, because the ECO changes nothing else.
+     - ``+test=size_check``
+   * - E3
+     - A zero test that leaves out one bit of a field still passes every
+       planned run, and then refuses a legal size such as 1024.
+     - Minor
+     - none needed in the design
+     - ``+test=size_check``: every field at each power of two from 1 to
+       2048
+   * - E4
+     - A refusal term not tied to START would refuse a ``CTRL`` write of 0
+       while a size is zero.
+     - Minor
+     - The term is ``START`` and (``START_PENDING`` or ``CORE_IN_RESET`` or
+       a zero size).
+     - ``+test=size_check`` (``CTRL`` = 0 with a zero size ends OKAY)
+   * - E5
+     - No run resets either domain during a size refusal.
+     - Minor
+     - none needed in the design
+     - ``+test=size_check``: fabric, core and both resets from each cycle
+       of the refusal, then the first transfer and a legal START
+   * - E6
+     - A size flag taken one cycle late passes a test that writes one
+       field in one direction only.
+     - Minor
+     - none needed in the design
+     - ``+test=size_check``: each camera and field, zero then START and
+       legal then START, back to back
+   * - E7
+     - The default cameras never reach the image edge, so the edge cases
+       ``x1 = x0`` and ``y1 = y0`` run only at 1 x 1.
+     - Minor
+     - none needed in the design
+     - ``+test=size_check``: 1 x 1, 1 x 40, 200 x 1 and every power of two
+       from 2 to 2048, bit-exact; 1 x 17, 17 x 1 and 2 x 2 are not run
+   * - E8
+     - ``PITCH`` may legally be below 4 x width bytes (even 0), and a burst
+       then crosses into the next line and reads past the frame buffer.
+       The ECO closes only the empty clamp range.
+     - Minor
+     - Not fixed in ECO 1. The Interface Specification, section 4.4, states
+       the rule and that the block does not check it.
+     - none
+   * - E9
+     - The gain scale rule divides by zero for a width of 1 and does not
+       fit its field below 16 pixels.
+     - Minor
+     - Not fixed in ECO 1. Any scale serves for a width of 1, because the
+       grid coordinate is then 0.
+     - ``+test=size_check`` (1 x 1 frame)
+   * - E10
+     - With ``MODE.KEEP_TILES`` set, a frame with a larger height reads rows
+       of kept tiles that the earlier frame never filled (release 1.0
+       behaviour).
+     - Minor
+     - Not fixed in ECO 1. The Interface Specification, section 4.2, states
+       that tiles may be kept only while each camera's ``BASE``, ``PITCH``
+       and ``SIZE`` are unchanged.
+     - none
+   * - E11
+     - The removed-cell goal did not say whether fill cells count, and a
+       legaliser would move unlocked neighbours of new cells.
+     - Minor
+     - Fill and decap cells are left out of the goals and listed apart.
+       Every release 1.0 cell is locked while the new cells are legalised.
+     - sign-off checks ``frozen`` and ``goals`` of ``comber_dwu_eco1``
+   * - M1
+     - With a frame buffer that passes the top of the 40-bit address space,
+       the burst address wraps to zero.
+     - Minor
+     - Not fixed in ECO 1. The Interface Specification, section 4.4,
+       states the rule.
+     - none
+   * - M2
+     - A width that is not a multiple of 16 fetches up to 15 pixels past
+       the last column of each line, inside the line pitch.
+     - Minor
+     - none, by design: those pixels are never sampled
+     - model study of the camera registers
+   * - M3
+     - With a zero width the model reads column -1 and the RTL column 1,
+       and with a zero height the RTL fetches 16 lines per tile.
+     - Minor
+     - Unreachable from release 1.1, since such a START is refused.
+     - ``+test=size_check``

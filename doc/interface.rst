@@ -274,7 +274,8 @@ The following transfers end with an ERROR response:
   0x1000 up,
 * a write to a read-only register (``ID``, ``STATUS``, ``FRAME_COUNT``),
 * a ``CTRL`` write with ``START`` set while ``STATUS.START_PENDING`` or
-  ``STATUS.CORE_IN_RESET`` is set,
+  ``STATUS.CORE_IN_RESET`` is set, or while either camera's ``SIZE`` holds a
+  width or height of zero (from release 1.1, section 4.4),
 * a gain grid access while ``STATUS.CORE_IN_RESET`` is set, or one during
   which the core enters reset.
 
@@ -444,7 +445,9 @@ table.
    * - ``MODE``
      - 0
      - ``KEEP_TILES``: 1 keeps the tile buffer's contents at frame start, 0
-       invalidates every tile.
+       invalidates every tile. Tiles may be kept only while each camera's
+       ``BASE``, ``PITCH`` and ``SIZE`` are unchanged since they were filled,
+       because a fill holds only the rows inside the image of its frame.
    * -
      - 1
      - ``EXPOSURE_EN``: 1 runs the exposure rewrite after the frame.
@@ -557,6 +560,19 @@ axis.
      - lens polynomial, pixels per radian to the power n, signed, 12
        fraction bits
 
+The smallest legal image is 1 x 1 pixels. The sampler's neighbour is
+clamped to the last column and row (``x1 = min(x0 + 1, W - 1)``, Comber-DWU
+Specification, section 7.1), so a one-pixel image keeps the whole 2 x 2
+neighbourhood inside it, while a width or height of zero leaves the clamp
+range of section 5.1.4 of the Specification empty and makes the block read
+outside the image. From release 1.1, a START with a zero width or height in
+either camera is refused with ERROR (section 3.2), so no frame runs on such
+an image. The other camera rules are not checked by the block. ``PITCH`` must
+be at least 4 x width bytes, because the last burst of a line reads the
+pixels up to the next multiple of 16, and the frame buffer (``BASE`` plus
+``PITCH`` x height) must not pass the top of the 40-bit address space, where
+the burst address wraps to zero.
+
 The matrix and polynomial words read back as written, with the bits above
 the field as zero. A matrix entry of 1.0 is 0x1_0000 and -1.0 is 0x3_0000. The reset K1 is
 1440 / (105 degrees in radians) = 785.7707 pixels per radian, rounded half
@@ -601,7 +617,7 @@ crosses to core_clk and waits for the gain macro (section 9.1).
 A frame starts in these steps:
 
 1. Software writes ``CTRL`` with ``START`` set while ``START_PENDING`` and
-   ``CORE_IN_RESET`` are clear. In the cycle that the write is decided, every
+   ``CORE_IN_RESET`` are clear and both cameras' sizes are legal. In the cycle that the write is decided, every
    frame and camera register and every ``EXP_CELL`` is copied into the staging
    set, and ``START_PENDING`` is set.
 2. The core sees the request through a synchronizer and waits until it is
@@ -759,7 +775,8 @@ at once. Output pixels therefore do not depend on the timing of
 9.3 START and a running frame
 -----------------------------
 
-START may be written at any time that no START is pending. The staging set
+START may be written at any time that no START is pending and both camera
+sizes are legal. The staging set
 then holds the new configuration, and the running frame keeps the
 configuration that it loaded. The core loads the new set only after the
 running frame and its exposure rewrite have ended, so the next frame uses

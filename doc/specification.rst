@@ -526,7 +526,10 @@ given in the Comber-DWU Interface Specification, section 5.1.
 ----------------
 
 A START copies all frame registers into a staging set on fab_clk in one
-cycle and raises the request of a four-phase handshake. The staging data
+cycle and raises the request of a four-phase handshake. From release 1.1 a
+START is refused with an ERROR response, before anything is copied, while
+either camera's width or height is zero (Comber-DWU Interface Specification,
+section 4.4). The staging data
 registers have no reset, and only the handshake state is reset. A fabric
 reset during the copy therefore cannot hand the core a cleared
 configuration.

@@ -321,6 +321,27 @@ they cover. The findings are numbered as in the Comber-DWU Design Review.
 Finding R9 concerns ``LANES`` = 2, which is not built, and R7, R11 and R12
 are covered by flow runs.
 
+ECO 1 adds one run to the patched bench, which ``eco/eco1.patch`` makes from
+this one. Its checks are listed in the Comber-DWU ECO 1 document, section 2,
+and the review findings that it covers are E2 to E7 and M3 of the Design
+Review, section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Run
+     - What it checks
+     - Findings
+   * - ``size_check``
+     - STARTs refused for each camera and dimension at zero, during a
+       running frame and with the core idle, with every register and port
+       unchanged; ``CTRL`` = 0 with a zero size; a ``SIZE`` write just before
+       START for each camera and field in both directions; each reset from
+       each cycle of a refusal; bit-exact frames at 1 x 1, 1 x 40, 200 x 1
+       and every power of two from 2 to 2048.
+     - E2 to E7, M3
+
 4 Measurements
 ==============
 
@@ -499,7 +520,18 @@ rather than proved to occur:
   because a frame starts only after the fills have drained. The fill unit
   never picks from an empty prefetch order, because every prefetch fill
   with rows left has an entry in it.
-* A camera image of width or height zero is not run. The clamp range of the
-  Specification, section 5, is then empty, and the model reads a pixel
-  outside the image.
+* A camera image of width or height zero runs no frame in release 1.0's
+  bench. The clamp range of the Specification, section 5, is then empty,
+  and the model reads a pixel outside the image. From release 1.1 such a
+  START is refused, and the patched bench checks the refusal
+  (``size_check``). Bit-exact frames at 1 x 17, 17 x 1 and 2 x 2 are not
+  run.
+* ``tests/read_bounds.py`` runs the reference model over 35 settings of the
+  camera, window and seam registers and reports how far the sampled pixels
+  and the fill bursts reach against each camera's image and frame buffer.
+  It was run once on release 1.1 (11 minutes) and is not part of the bench.
+  It finds zero sizes reading outside the image, and a line pitch below
+  4 x width bytes or a frame buffer past the top of the address space
+  reading outside the frame buffer, which the Interface Specification,
+  section 4.4, leaves to software.
 * ``LANES`` = 2 is not built and has no run.

@@ -1,0 +1,130 @@
+===========================================
+Comber-DWU ECO 1: Camera Size Check at START
+===========================================
+
+1 Change
+========
+
+Release 1.0 takes a START whatever the camera ``SIZE`` registers hold. With a
+width or height of zero the clamp range of the Comber-DWU Specification,
+section 5.1.4, is empty. The lens mapper then clamps the coordinate to 0, and
+the neighbour column ``x1 = min(x0 + 1, W - 1)`` of the tile fetch
+(Specification, section 7.1) wraps to 1 instead of 0, so the block reads and
+fetches a pixel that lies outside that camera's image. A mistaken register
+write can therefore make the block fetch memory outside the camera's frame
+buffer.
+
+ECO 1 refuses such a START. A ``CTRL`` write with ``START`` set ends with an
+ERROR response and changes nothing when either camera's ``SIZE`` holds a
+width or a height below the minimum. Nothing else in the block changes. The
+ECO closes the empty clamp range only. Other camera settings that read past
+a frame buffer, such as a line pitch below 4 x width bytes, remain the
+software's rules (Comber-DWU Interface Specification, section 4.4).
+
+1.1 Minimum image
+-----------------
+
+The sampler reads the pixels ``x0``, ``x1``, ``y0`` and ``y1`` with
+``x1 = min(x0 + 1, W - 1)`` and ``y1 = min(y0 + 1, H - 1)``, and the source
+coordinate is clamped to ``[0, (W - 1) * 32]`` and ``[0, (H - 1) * 32]``.
+For ``W`` = 1 the clamp range is the single point 0, ``x0`` = 0 and
+``x1`` = 0, so all four pixels of the neighbourhood lie inside the image and
+repeat one pixel with weights that add up to 1. A one-pixel line is one
+burst of the pixels 0 to 15, which lie inside the line pitch when the pitch
+is at least 64 bytes, as the rule of 4 x width bytes rounded up to 64
+requires. The smallest legal image is therefore 1 x 1 pixels, and zero is
+the only width or height that is refused.
+
+1.2 Decision
+------------
+
+The check uses the live ``SIZE`` registers of both cameras in the wait state
+of the ``CTRL`` write, the cycle in which the existing refusal for
+``START_PENDING`` and ``CORE_IN_RESET`` is decided. A ``SIZE`` write in the
+transfer just before the START takes effect at the end of its data phase,
+which is the edge that samples the START's address phase, so the decision
+one cycle later sees the new value. A refused START gives the same response
+as the existing refusal: one wait state with ``ahb_hresp`` low, then the two
+ERROR cycles. It sets no ``START_PENDING``, copies nothing into the staging
+set and sends no request to the core, so a frame that is running or pending
+goes on unchanged. A reset of either domain during the refusal acts as in
+release 1.0, because the check adds no state.
+
+2 RTL and tests
+===============
+
+The RTL change is one term in ``dwu_ahb_regs``: a flag that is set while any
+of the four 12-bit size fields is zero, ORed into the refusal and cleared out
+of the START acceptance. The frozen RTL, testbench, model and flow scripts of
+release 1.0 do not change. The RTL, model, testbench and case changes stand
+as one patch, ``eco/eco1.patch``, which make applies to a copy in the build
+folder.
+
+The bench gets one run, ``+test=size_check``, on the patched copy, since
+the bench already holds eleven of its twelve runs. It checks the following:
+
+* a refused START for each camera and each dimension at zero, with the
+  response of section 1.2, and every register read back, ``START_PENDING``,
+  ``IRQ_STATUS``, ``FRAME_COUNT``, ``irq`` and the AXI and pixel ports
+  unchanged, also during a running frame, which ends bit-exact,
+* a ``CTRL`` write of 0 with a zero size, which ends OKAY,
+* a ``SIZE`` write just before START for each camera and field, zero then
+  START (refused) and legal then START (taken, and the frame uses the new
+  size),
+* a fabric, core and combined reset starting in each cycle of a refusal,
+  each at the minimum length, then the first transfer after it and a legal
+  START,
+* bit-exact frames with images of 1 x 1, 1 x 40 and 200 x 1, and with every
+  size field at each power of two from 2 to 2048.
+
+The reference model decides which STARTs are refused, and the case
+generator writes that into the case files. Mutants and coverage run on the
+patched design, and the release's eleven bench runs run on it unchanged.
+
+3 Physical ECO
+==============
+
+The ECO is a scripted stage on release 1.0's routed and filled database. The
+patched RTL is synthesized with the block's own synthesis settings. Every
+net of the new netlist and of the database's netlist is simulated in the
+functional mode on the same 16,384 random patterns of register, macro and
+port values, in chunks of 64 in which each register vector or port bus has
+a density of ones of 1/16, 1/2 or 15/16, so that a 12-bit zero test and the
+single-bit conditions of the START decision are exercised together. Nets are
+matched by their values, up to inversion.
+
+Endpoints (register data pins, clock-gate enables, macro inputs and output
+ports) whose nets differ are mended by giving new functions to database
+nets. The candidates are the nets of their fan-in that no longer exist in
+the new netlist, each paired with the new net, or its inverse, whose values
+differ least from its own. A pair is taken when it mends endpoints and
+breaks none, one or two at a time, widest fan-out first, so that the root
+of a buffer tree is taken ahead of its leaves. Register by register, the
+staging set's 1,127 multiplexers would all be copied, because their select
+is the changed START term. The copied gates drive each chosen net in place
+of its old driver, so the net keeps its wires and loads, and gates left
+without loads are removed. Every endpoint is simulated again, with the same
+and with new values, before the database is touched.
+
+The new cells are placed at the centre of the pins on their nets. Only the
+fill and decap cells under them are removed, every other cell is locked
+while the legaliser places them, and the touched nets are routed again
+incrementally. The gaps are filled, and the result is finished and streamed
+as the flow variant ``eco1``. The equivalence check of the sign-off then
+compares the new layout with the new netlist, register by register.
+
+The change is expected to add about 20 cells: four 12-input zero tests, an
+OR and the gates that join the flag to the START decision, which sits on
+fab_clk with 2.5 ns of period. Hold repair is allowed on the new paths where
+they need it.
+
+3.1 Frozen items
+----------------
+
+The sign-off configuration ``signoff/comber_dwu_eco1.toml`` includes the
+block's locked limits and compares the ECO's final layout with release 1.0's
+final database. It keeps the ports, the pin order and shapes, the outline,
+the clock tree and the placement. Its exceptions are the gates that the edit
+removes and the fill and decap cells that the new cells replace. Its goals,
+from this plan, are at most 60 cells added, at most 30 removed, none moved
+and at most 120 nets routed again, fill and decap cells left out.

@@ -1,0 +1,42 @@
+# ------------------------------------------------------------------------------
+# comber_dwu_eco1.toml : sign-off configuration of ECO 1 on release 1.0
+# ------------------------------------------------------------------------------
+
+include = ["signoff/comber_dwu.limits.toml", "signoff/comber_dwu.common.toml"]
+name    = "comber_dwu_eco1"
+design  = "eco/design.json"
+
+# About 165,000 placed cells: every tool gets four times its time-out
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/comber_dwu/eco1/1_2_yosys.v"
+odb   = "build/flow/results/asap7/comber_dwu/eco1/6_final.odb"
+gds   = "build/flow/results/asap7/comber_dwu/eco1/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Frozen against release 1.0
+# ------------------------------------------------------------------------------
+
+[frozen]
+start  = "build/flow/results/asap7/comber_dwu/base/6_final.odb"
+keep   = ["ports", "pin_order", "pins", "outline", "clock_tree", "placement"]
+except = []
+reason = "release 1.0's final database; the ECO only adds the size check's gates and removes the gates that it replaces"
+
+# Plan: about 20 new gates, and their nets routed again
+[[goal]]
+figure = "cells_added"
+max = 60
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 120
