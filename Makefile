@@ -148,7 +148,8 @@ ECO1_INPUTS := $(STAMPS)/final.sum eco/eco1_patch.py eco/eco1.tcl eco/eco1_route
                flow/route_steps.tcl
 ECO1_EDIT   := mkdir -p $(ECO1_RESULTS) && cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc && \
                $(TIME) $(STAMPS)/eco1.time python3 eco/eco1_patch.py --old $(RESULTS)/6_final.v \
-               --new $(ECO1_RESULTS)/1_2_yosys.v --lib $(ECO1_LIBS) --hold scan_en=0 test_mode=0 \
+               --new $(ECO1_RESULTS)/1_2_yosys.v --lib $(ECO1_LIBS) --hold scan_en=0 \
+               --dont-use $(foreach pattern,$(DONT_USE),'$(pattern)') \
                --inserted 'scan_out*' --out $(ECO1_PATCH) > $(ECO1_RESULTS)/eco1_patch.log 2>&1 && \
                cat $(ECO1_RESULTS)/eco1_patch.log
 

@@ -86,12 +86,14 @@ patched design, and the release's eleven bench runs run on it unchanged.
 
 The ECO is a scripted stage on release 1.0's routed and filled database. The
 patched RTL is synthesized with the block's own synthesis settings. Every
-net of the new netlist and of the database's netlist is simulated in the
-functional mode on the same 16,384 random patterns of register, macro and
-port values, in chunks of 64 in which each register vector or port bus has
-a density of ones of 1/16, 1/2 or 15/16, so that a 12-bit zero test and the
-single-bit conditions of the START decision are exercised together. Nets are
-matched by their values, up to inversion.
+net of the new netlist and of the database's netlist is simulated with
+``scan_en`` held at 0, as the sign-off's equivalence check holds it, on the
+same 32,768 random patterns of register, macro and port values. They come
+in chunks of 64 in which each register vector or port bus has a density of
+ones of 0, 1/16, 1/2, 15/16 or 1, so that a 12-bit zero test and the
+single-bit conditions of the START decision are exercised together. Nets
+are matched by their values, up to inversion, a net driven by a gate ahead
+of a buffered copy and a port last.
 
 Endpoints (register data pins, clock-gate enables, macro inputs and output
 ports) whose nets differ are mended by giving new functions to database
@@ -103,13 +105,19 @@ of a buffer tree is taken ahead of its leaves. Register by register, the
 staging set's 1,127 multiplexers would all be copied, because their select
 is the changed START term. The copied gates drive each chosen net in place
 of its old driver, so the net keeps its wires and loads, and gates left
-without loads are removed. Every endpoint is simulated again, with the same
+without loads are removed. The gate that drives a chosen net is the
+strongest allowed cell of its function, because it takes over the old
+driver's loads and buffer tree. Every endpoint is simulated again, with the same
 and with new values, before the database is touched.
 
 The new cells are placed at the centre of the pins on their nets. Only the
 fill and decap cells under them are removed, every other cell is locked
 while the legaliser places them, and the touched nets are routed again
-incrementally. The gaps are filled, and the result is finished and streamed
+incrementally. The release's wires were routed before its fill and decap
+cells were placed, so those are set aside for the route and put back under
+their own names, and the non-default rules of the clock nets are set aside
+for the route session only, because the router reads their routed wires
+back as faults against the rails. The gaps are filled, and the result is finished and streamed
 as the flow variant ``eco1``. The equivalence check of the sign-off then
 compares the new layout with the new netlist, register by register.
 
@@ -128,3 +136,18 @@ the clock tree and the placement. Its exceptions are the gates that the edit
 removes and the fill and decap cells that the new cells replace. Its goals,
 from this plan, are at most 60 cells added, at most 30 removed, none moved
 and at most 120 nets routed again, fill and decap cells left out.
+
+4 Runs
+======
+
+Run R17 developed the stage on the database of run R16, which is release
+1.0's. Its record gives each step. The patch gave new functions to four
+nets of the database (the START term and its inverse at the roots of their
+buffer trees, the START request's data input and the bus state's ERROR
+decision), added 23 cells and removed 8, with 30 fill and decap cells left
+out under the new cells. The global router marked 88 nets for routing, and
+the detailed router reached 0 violations in three passes. The sign-off
+command passed every check on the second patch but the equivalence check,
+whose fault the third patch mends, and the equivalence check passed on the
+third patch's edited database. The one uninterrupted ``make signoff`` that
+rebuilds release 1.0 and then ECO 1 from an empty build folder has not run.

@@ -753,3 +753,20 @@ view. Every figure that rests on them is an estimate: timing through the
 macros at SS and FF (taken from the typical view with a 10% derate), the
 macro power (3 mW and 1 mW a macro, assumed), and the static IR drop that
 follows from it.
+
+10 ECO 1
+========
+
+ECO 1 (Comber-DWU ECO 1) makes a ``CTRL`` write with ``START`` set end with an
+ERROR response while either camera's ``SIZE`` holds a zero width or height
+(Comber-DWU Interface Specification, sections 3.2 and 4.4). Software that
+programs legal sizes sees no difference. The ID register is unchanged.
+
+The ECO changes no port, pin, outline, supply or clock. It adds 23 cells and
+removes 8 on the fab_clk side of the register file, in the core near the
+AHB slave, with every other cell in its place, so the LEF is the release's
+and the chip needs no new floorplan. ``make eco1-views`` builds the views
+of the ECO's database into ``build/flow/views_eco1`` and compares its
+Liberty models with flat timing into ``build/flow/compare_views_eco1``, as
+section 7 describes for the release. ECO 1 is not yet signed off, and its
+views are not yet handed off.

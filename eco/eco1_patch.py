@@ -21,7 +21,7 @@ import time
 
 sys.setrecursionlimit(100000)
 
-PATTERNS = 16384
+PATTERNS = 32768
 INVERTER = "INVx2_ASAP7_75t_L"
 BUFFER = "BUFx2_ASAP7_75t_L"
 
@@ -40,6 +40,7 @@ class Cell:
         self.next_state = None
         self.clocked_on = None
         self.black_box = False
+        self.area = 0.0
 
 
 def liberty_function(text):
@@ -71,6 +72,9 @@ def read_liberty(paths):
             if match and cell is not None and pin is None:
                 pin = match.group(2)
                 pin_depth = depth
+            match = re.match(r"area\s*:\s*([0-9.eE+-]+)", stripped)
+            if match and cell is not None and pin is None:
+                cell.area = float(match.group(1))
             match = re.match(r"ff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", stripped)
             if match and cell is not None:
                 cell.state = (match.group(1), match.group(2))
@@ -277,7 +281,7 @@ def leaf_value(key, seed):
     """Random values of one leaf, in chunks of 64 patterns.
 
     In each chunk every bit of a register vector or port bus shares one
-    density of ones (1/16, 1/2 or 15/16), so that wide tests such as a
+    density of ones (0, 1/16, 1/2, 15/16 or 1), so that wide tests such as a
     12-bit zero compare are exercised together with single-bit conditions.
     """
     group = re.sub(r"\\?\[\d+\\?\]", "", key)
@@ -287,15 +291,19 @@ def leaf_value(key, seed):
     densities = random.Random(int.from_bytes(group_digest[:8], "little"))
     value = 0
     for chunk in range(PATTERNS // 64):
-        density = densities.randrange(3)
+        density = densities.randrange(5)
         if density == 0:
+            word = 0
+        elif density == 1:
             word = generator.getrandbits(64) & generator.getrandbits(64) & \
                 generator.getrandbits(64) & generator.getrandbits(64)
-        elif density == 1:
+        elif density == 2:
             word = generator.getrandbits(64)
-        else:
+        elif density == 3:
             word = generator.getrandbits(64) | generator.getrandbits(64) | \
                 generator.getrandbits(64) | generator.getrandbits(64)
+        else:
+            word = (1 << 64) - 1
         value |= word << (64 * chunk)
     return value
 
@@ -451,6 +459,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--hold", nargs="*", default=[])
     parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--dont-use", nargs="*", default=[])
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="output ports that the database adds, such as scan outputs")
     arguments = parser.parse_args()
@@ -526,7 +535,7 @@ def main():
         return 1
     print("eco1_patch: %d rectification points (%.0f s)" % (len(points), time.process_time()))
 
-    patch = build_patch(old, new, old_sim, new_sim, by_value, points, arguments.prefix)
+    patch = build_patch(old, new, old_sim, new_sim, by_value, points, arguments.prefix, arguments.dont_use)
 
     # Check on the patched database netlist with the same and with new values
     apply_to_netlist(old, patch)
@@ -550,10 +559,16 @@ def main():
 
 
 def preference(netlist, net):
-    """Lower is better: nets driven by a gate ahead of buffered copies."""
+    """Lower is better: nets driven by a gate, then buffered copies, then
+    ports, whose input buffers the new logic reads rather than the pins."""
     driver = netlist.driver.get(net)
-    buffered = 1 if driver and driver[0] != "port" and is_buffer(netlist, driver[0]) else 0
-    return (buffered, len(netlist.loads.get(net, [])), net)
+    if driver is None or driver[0] == "port":
+        kind = 2
+    elif is_buffer(netlist, driver[0]):
+        kind = 1
+    else:
+        kind = 0
+    return (kind, len(netlist.loads.get(net, [])), net)
 
 
 def fanin_nets(netlist, nets):
@@ -766,7 +781,22 @@ def find_points(old, new, old_sim, new_sim, old_ends, new_ends, changed, shared)
     return points
 
 
-def build_patch(old, new, old_sim, new_sim, by_value, points, prefix):
+def strongest(cells, master, dont_use):
+    """The allowed cell of the same function and threshold with the most area."""
+    cell = cells[master]
+    flavour = master.rsplit("_", 1)[-1]
+    best = master
+    for name, other in cells.items():
+        if (other.state is not None or other.black_box or other.inputs != cell.inputs or
+                other.outputs != cell.outputs or name.rsplit("_", 1)[-1] != flavour or
+                any(fnmatch.fnmatchcase(name, pattern) for pattern in dont_use)):
+            continue
+        if other.area > cells[best].area:
+            best = name
+    return best
+
+
+def build_patch(old, new, old_sim, new_sim, by_value, points, prefix, dont_use):
     """Gates to add, driver pins to free and gates to remove.
 
     A point net keeps its name, wires and loads: the copy of the new gate
@@ -839,6 +869,10 @@ def build_patch(old, new, old_sim, new_sim, by_value, points, prefix):
     for old_net, target in sorted(targets.items()):
         if target in new_by_value:
             copy_gate(new_by_value[target], old_net)
+            # The point net keeps the old driver's loads and buffer tree, so
+            # its new driver is the strongest cell of its function.
+            added = patch["add"][-1]
+            added["master"] = strongest(old.cells, added["master"], dont_use)
         elif mask ^ target in copied:
             counter[0] += 1
             patch["add"].append({"name": "%s%d" % (prefix, counter[0]), "master": INVERTER,

@@ -58,10 +58,11 @@ foreach name $names {
         exit 1
     }
     foreach corner $::env(CORNERS) {
-        set setup [find_timing_paths -through $net -path_delay max -corner $corner]
-        set hold  [find_timing_paths -through $net -path_delay min -corner $corner]
-        set setup_slack [expr {[llength $setup] ? [format %.1f [get_property [lindex $setup 0] slack]] : "none"}]
-        set hold_slack  [expr {[llength $hold] ? [format %.1f [get_property [lindex $hold 0] slack]] : "none"}]
+        # A search frees the path ends of the one before it
+        set ends [find_timing_paths -through $net -path_delay max -corner $corner]
+        set setup_slack [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+        set ends [find_timing_paths -through $net -path_delay min -corner $corner]
+        set hold_slack  [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
         puts $report [format "%-34s %-6s %10s %10s" $name $corner $setup_slack $hold_slack]
         if {$setup_slack ne "none" && ($worst_setup eq "" || $setup_slack < $worst_setup)} {
             set worst_setup $setup_slack

@@ -228,6 +228,18 @@ setup uncertainty; before the clock tree the clocks are ideal.
      - 42 min release run beside 16 min of views and comparison
      -
      - r16_one_pass.rst
+   * - R17
+     - 7c74a92 and this record's commit, ECO 1's stage on R16's database, 12 threads
+     - ECO 1 routed and signed off twice; second patch fails ``equiv`` and ``rtl`` only; third patch passes ``equiv`` on its edit, routed database not signed off
+     - +15.1 (second patch)
+     - 0
+     - +11.5 (FF, second patch)
+     - none
+     - 0 router; 0 in 111 of 551 windows (second patch)
+     - 22,482
+     - 2 min 37 s patch, 1 min 17 s edit, 15 min 7 s route, 7 min 34 s final
+     - 24.4 GB route (43.4 GB with 7-cell windows, first patch)
+     - r17_eco1.rst
    * - R15 views
      - R15's final database, views and comparison as of this record, 3 threads
      - ``make views`` and ``make compare-views``, all 40 checks within 4 ps

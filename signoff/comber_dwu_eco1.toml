@@ -18,11 +18,14 @@ gds   = "build/flow/results/asap7/comber_dwu/eco1/6_final.gds"
 # Frozen against release 1.0
 # ------------------------------------------------------------------------------
 
+# The excepted cells are the old drivers of the four nets that take new
+# functions, and the gates that fed only them. eco/eco1_patch.py names them
+# in build/flow/results/asap7/comber_dwu/eco1/eco1_patch.json.
 [frozen]
 start  = "build/flow/results/asap7/comber_dwu/base/6_final.odb"
 keep   = ["ports", "pin_order", "pins", "outline", "clock_tree", "placement"]
-except = []
-reason = "release 1.0's final database; the ECO only adds the size check's gates and removes the gates that it replaces"
+except = ["_192286_", "_192288_", "_192290_", "_192291_", "_195215_", "_195216_", "_195221_", "_273234_"]
+reason = "release 1.0's final database; the ECO removes the gates that drove the START term, its inverse, the request's data input and the bus state's ERROR decision, and adds the size check's gates"
 
 # Plan: about 20 new gates, and their nets routed again
 [[goal]]

@@ -26,6 +26,18 @@ d4f6f10 (29 checks, the record check among them), after
 commits after d4f6f10 change documents only. [doc/release.rst](doc/release.rst)
 lists the contents, the figures by run and what was not checked.
 
+**ECO 1** (release 1.1 when signed off) refuses a START while either
+camera's `SIZE` holds a zero width or height, which left the sampler's clamp
+range empty ([doc/eco1.rst](doc/eco1.rst)). Release 1.0's RTL, bench and
+flow scripts stay as they are. The change is `eco/eco1.patch`, applied to a
+copy in the build folder, and a scripted stage (`make eco1`) that patches
+release 1.0's routed database, signed off by
+[signoff/comber_dwu_eco1.toml](signoff/comber_dwu_eco1.toml). ECO 1 is not
+signed off yet: its stage ran on R16's database in run R17
+([runs/r17_eco1.rst](runs/r17_eco1.rst)), and the one uninterrupted
+`make signoff` of both configurations from an empty build folder has not
+run. See "What is open".
+
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
 frozen first; a55d1a5 is the one change that the rtl check of R09 called
 for, and every later RTL change needs a reason from a report, a review or a
@@ -73,8 +85,19 @@ passes through a macro is an estimate.
 
 ## What is open
 
-- Nothing stands in signoff/pending. The items below are limits of what
-  was checked, not misses.
+- ECO 1 is not signed off, and release 1.1 is not made. The uninterrupted
+  `make signoff` that rebuilds release 1.0 and then the ECO, and signs off
+  both, has not run, nor has `signoff run signoff/comber_dwu_eco1.toml
+  --release`. In run R17 ([runs/r17_eco1.rst](runs/r17_eco1.rst)) the ECO's
+  stage ran on R16's database. Its second patch passed 26 checks of the
+  sign-off and failed `equiv` and `rtl` (1,128 registers, from a copied
+  gate that read the reset synchronizer's flop where the new netlist reads
+  its test-mode bypass), `goals` (373 nets routed again against the plan's
+  120) and `record`. These four stand in [signoff/pending](signoff/pending).
+  The third patch, which the committed scripts compute, passed `equiv` on
+  its edited database but was not routed and signed off.
+- Nothing stands in signoff/pending for release 1.0. The items below are
+  limits of what was checked, not misses.
 - Every path through an SRAM rests on its typical-only view, so those timing
   figures are estimates. R16's worst hold path at FF ends at an SRAM input
   (+11.5 ps); beyond the SRAMs the worst is +12.5 ps.
@@ -95,7 +118,10 @@ passes through a macro is an estimate.
 - The landing checks miss their aim of 20 minutes. From a clean clone of
   58fe6af on an otherwise idle machine they took 1354 s (the flow through
   placement 1199 s, the function checks 341 s beside it) on the default
-  6 and 8 cores. The flow through placement sets the time. The two
+  6 and 8 cores. With ECO 1's function checks after the release's, a clean
+  clone of 7c74a92 took 1312 s on 3 and 4 cores, beside a detailed route of
+  12 threads (the flow through placement 1149 s, the function checks 484 s
+  and 508 s one after the other). The flow through placement sets the time. The two
   timing-driven passes of global placement take about five minutes, and
   placement with one, virtual or no passes failed the 53% +- 1%
   utilization target in trials, so both passes stay.
@@ -120,18 +146,22 @@ jemalloc (Debian's `libjemalloc2`, preloaded for detailed routing).
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, floorplan, integration, verification, design review |
 | `runs/` | run table, run records and layout pictures |
+| `eco/` | ECO 1: the patch of RTL, model, bench and cases, its design description, and the scripts of its stage |
 
 ## Commands
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the landing checks: `signoff run signoff/comber_dwu.toml --only lock,design,bench,coverage,mutants` on 6 cores beside `make place` on 8, then `make check-floorplan`, `make check-scan` and `signoff run --early` on the placed database. `CI_FUNCTION_JOBS` and `CI_PLACE_CORES` set other core counts. |
+| `bash .ci/run` | the landing checks: `signoff run --only lock,design,bench,coverage,mutants` on release 1.0 and then on ECO 1's patched copy, on 6 cores beside `make place` on 8, then `make check-floorplan`, `make check-scan` and `signoff run --early` on the placed database. `CI_FUNCTION_JOBS` and `CI_PLACE_CORES` set other core counts. |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final`, `make gds` | the flow into `build/flow`, each stage rerun when the content of its inputs changes. `make eco` repairs timing on the extracted routed database and passes it through unchanged when there is nothing to repair |
 | `make eco-test` | runs the eco stage on the kit's stock gcd design in `build/eco_test`: pass-through, two repairs and a run that must fail |
 | `make views` | the hand-off views (GDS, LEF, Liberty for setup and for hold at SS and FF, netlist, SPEF, SDC) in `build/flow/views` |
 | `make compare-views` | times the Liberty models against flat timing of the final netlist and SPEF at each port group, at SS and FF, into `build/flow/compare_views` |
-| `make signoff` | builds every stage to GDS, runs `signoff run signoff/comber_dwu.toml` with the project's own checks beside it, each to its verdict (`SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`) |
+| `make signoff` | builds every stage to GDS, release 1.0 and then ECO 1, runs `signoff run` on both configurations side by side with the project's own checks on both databases, each to its verdict (`SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-scan` | hold the placed design to the floorplan and scan chain targets |
 | `make clock-skew`, `make vt-share`, `make scan-sim`, `make reset-x-sim` | the own checks on the final layout and the RTL |
 | `python3 scripts/stage_times.py` | each flow stage's wall time and peak memory from GNU time's records in `build/flow/stamps`, failing where a stage is missing or exited with an error |
 | `python3 tests/make_cases.py` | regenerates the expected data from the model |
+| `make eco1-source`, `make eco1_synth`, `make eco1`, `make eco1_final`, `make eco1_gds` | ECO 1: the patched copy in `build/eco1/src`, its synthesis, the patch, edit and route of release 1.0's database, and the final stage and GDS of the flow variant `eco1` |
+| `make eco1-paths`, `make eco1-views`, `make eco1-clock-skew` (and the other `eco1-` checks) | the own checks on the ECO's database: timing through every touched net before and after, the views and their comparison, and the release's own checks |
+| `python3 tests/read_bounds.py` | runs the reference model over camera, window and seam settings and reports reads outside an image or frame buffer (11 minutes) |
