@@ -20,16 +20,48 @@ set_propagated_clock [all_clocks]
 # the sign-off finds none, so each routed net's rule is taken off for this
 # session and put back before the database is written. Nets that the edit
 # left without wires keep their rules.
+#
+# The router writes such a net back without the rule's marks on its
+# segments even where it did not move it: in R17 all 189 of them read as
+# routed again in the DEF (segments marked TAPER), with every point and via
+# unchanged. Each one's wire is therefore kept as the net's global wire,
+# which the detailed router neither reads nor writes, and put back where
+# the routed wire has the same points, vias and patches.
+proc eco1_wire_points {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [[$decoder getLayer] getName]
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lappend items "point $layer [$decoder getPoint]"
+        } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+            lappend items "via [[$decoder getTechVia] getName] [$decoder getPoint]"
+        } elseif {$op == $odb::dbWireDecoder_VIA} {
+            lappend items "via [[$decoder getVia] getName] [$decoder getPoint]"
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            lappend items "patch $layer [$decoder getPoint]"
+        }
+    }
+    return [lsort $items]
+}
+
 set block [ord::get_db_block]
 set rules {}
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+        if {[$net getGlobalWire] ne "NULL"} {
+            puts "eco1: FAIL [$net getName] already has a global wire"
+            exit 1
+        }
+        set kept [odb::dbWire_create $net 1]
+        $kept append [$net getWire]
         lappend rules $net $rule
         $net setNonDefaultRule NULL
     }
 }
-puts "eco1: non-default rules of [expr {[llength $rules] / 2}] routed nets set aside"
+puts "eco1: non-default rules of [expr {[llength $rules] / 2}] routed nets set aside, their wires kept"
 
 # Every other net keeps its wires. The first pass routes only the nets that
 # the edit left without wires, and the later passes of the route stage's
@@ -83,9 +115,22 @@ while {[gets $fill_list line] >= 0} {
     incr restored
 }
 close $fill_list
+set put_back 0
+set moved {}
 foreach {net rule} $rules {
     $net setNonDefaultRule $rule
+    set kept [$net getGlobalWire]
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [eco1_wire_points $wire] eq [eco1_wire_points $kept]} {
+        odb::dbWire_destroy $wire
+        [odb::dbWire_create $net] append $kept
+        incr put_back
+    } else {
+        lappend moved [$net getName]
+    }
+    odb::dbWire_destroy $kept
 }
+puts "eco1: $put_back nets with non-default rules got their wires back, [llength $moved] were routed again: $moved"
 
 set before [llength [$block getInsts]]
 filler_placement $::env(FILL_CELLS)
