@@ -267,11 +267,16 @@ reset-x-sim-netlist: final
 # ------------------------------------------------------------------------------
 
 # Every level is rebuilt through the stamps, release 1.0 and then ECO 1. The
-# sign-off command runs on both configurations side by side, each with half
-# the cores, while the project's own checks run on both final databases, one
-# after the other. Each check runs even when another fails; the last lines
-# give the verdicts. SIGNOFF_ARGS passes further options to the command, such
-# as --record.
+# sign-off command then runs on release 1.0 with half the cores while the
+# project's own checks run on its final database, one after the other, and
+# then the same for ECO 1. Each check runs even when another fails; the last
+# lines give the verdicts. SIGNOFF_ARGS passes further options to the
+# command, such as --record.
+#
+# The two sign-off runs do not run side by side: in run R18 they did, beside
+# the own checks, and the kernel stopped the ECO's sign-off for want of
+# memory (its command held 14 GB, the release's 11 GB, with the tools of
+# both and an own check's 10 GB beside them on a 47 GB machine).
 OWN_CHECKS      := check-floorplan check-scan-final clock-skew vt-share \
                    scan-sim reset-x-sim reset-x-sim-netlist
 ECO1_CHECKS     := eco1-views eco1-paths eco1-check-scan-final eco1-clock-skew eco1-vt-share \
@@ -281,24 +286,26 @@ ECO1_SIGNOFF_OUT := build/signoff/comber_dwu_eco1
 SIGNOFF_JOBS    := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
 SIGNOFF_ARGS    ?=
 
+# $(1): configuration, $(2): output folder, $(3): log, $(4): own checks
+define signoff_phase
+signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+    > build/checks/$(3) 2>&1 & pid=$$!; \
+for check in $(4); do \
+    if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
+        echo "$$check: pass"; \
+    else \
+        echo "$$check: FAIL (build/checks/$$check.log)"; status=1; \
+    fi; \
+done; \
+wait $$pid || status=1; \
+tail -n 1 build/checks/$(3)
+endef
+
 signoff: gds eco1_gds
 	@mkdir -p build/checks
 	@status=0; \
-	signoff run signoff/comber_dwu.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > build/checks/signoff.log 2>&1 & base_pid=$$!; \
-	signoff run signoff/comber_dwu_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	    > build/checks/signoff_eco1.log 2>&1 & eco1_pid=$$!; \
-	for check in views $(OWN_CHECKS) $(ECO1_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
-	        echo "$$check: pass"; \
-	    else \
-	        echo "$$check: FAIL (build/checks/$$check.log)"; status=1; \
-	    fi; \
-	done; \
-	wait $$base_pid || status=1; \
-	wait $$eco1_pid || status=1; \
-	tail -n 1 build/checks/signoff.log; \
-	tail -n 1 build/checks/signoff_eco1.log; \
+	$(call signoff_phase,comber_dwu,$(SIGNOFF_OUT),signoff.log,views $(OWN_CHECKS)); \
+	$(call signoff_phase,comber_dwu_eco1,$(ECO1_SIGNOFF_OUT),signoff_eco1.log,$(ECO1_CHECKS)); \
 	exit $$status
 
 # ------------------------------------------------------------------------------

@@ -169,5 +169,15 @@ out under the new cells. The global router marked 88 nets for routing, and
 the detailed router reached 0 violations in three passes. The sign-off
 command passed every check on the second patch but the equivalence check,
 whose fault the third patch mends, and the equivalence check passed on the
-third patch's edited database. The one uninterrupted ``make signoff`` that
-rebuilds release 1.0 and then ECO 1 from an empty build folder has not run.
+third patch's edited database.
+
+Run R18 was the first uninterrupted ``make signoff`` that rebuilds release
+1.0 and then ECO 1 from an empty build folder. It rebuilt release 1.0's
+final netlist and DEF identical to R16's, made the third patch on it (23
+cells added, 8 removed, 88 nets marked, 0 violations after three passes,
+the 192 clock nets' wires put back), passed every own check on both
+databases and ended ``SIGNOFF PASS`` for ``comber_dwu``. The kernel stopped
+the sign-off run of ``comber_dwu_eco1``, which ran beside the release's and
+the own checks, for want of memory, so the make ended with an error.
+Run alone afterwards on R18's database, the ECO's sign-off run ended ``SIGNOFF PASS`` with 29 checks, 202 nets routed again among its goals. The make now runs the two sign-off runs one after the
+other, and the uninterrupted run is to be made again.

@@ -768,5 +768,57 @@ AHB slave, with every other cell in its place, so the LEF is the release's
 and the chip needs no new floorplan. ``make eco1-views`` builds the views
 of the ECO's database into ``build/flow/views_eco1`` and compares its
 Liberty models with flat timing into ``build/flow/compare_views_eco1``, as
-section 7 describes for the release. ECO 1 is not yet signed off, and its
-views are not yet handed off.
+section 7 describes for the release.
+
+ECO 1 is not yet released, and its views are not yet handed off. Run R18
+built it on release 1.0's rebuilt database; its figures that the chip reads
+are given in the following table beside release 1.0's from the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (R18)
+     - Release 1.0
+     - ECO 1
+   * - Setup slack at SS, 909 ps
+     - +15.1 ps
+     - +15.1 ps
+   * - Hold slack at FF
+     - +11.5 ps
+     - +11.5 ps
+   * - Hold slack at TT
+     - +20.7 ps
+     - +20.7 ps
+   * - Hold slack at SS
+     - +29.2 ps
+     - +29.2 ps
+   * - Power at TT, workload
+     - 104.62 mW
+     - 104.62 mW
+   * - Static IR drop, worst rail
+     - 1.56%
+     - 1.56%
+   * - Placed cells
+     - 166,724
+     - 166,739
+   * - Cell area
+     - 22,480 um2
+     - 22,482 um2
+   * - Wire length
+     - 733,286 um
+     - 733,657 um
+   * - Vias
+     - 1,496,238
+     - 1,496,762
+   * - Mutants killed, all and control
+     - 96.7% and 95.0%
+     - 100.0% and 95.0%
+   * - Lines and branches covered
+     - 97.8% and 96.7%
+     - 98.0% and 96.9%
+
+The ECO's cells sit on fab_clk paths with at least 530 ps of setup slack at
+SS after the edit, so the insertion delays of section 3 and the port
+budgets of section 3.2 hold for the ECO as they stand, and the hold margin
+handed off stays 10 ps.

@@ -11,32 +11,34 @@ elaborates), ten SRAM macros.
 
 ![comber_dwu after detailed routing and fill, run R16](runs/images/final_r16_small.png)
 
-`comber_dwu` is signed off. Run R16, one uninterrupted
-`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an empty build folder
-of a clean clone of commit 212c48f, ended **`SIGNOFF PASS`** for `comber_dwu`
-in both modes with every own check passing, in 3 h 25 min and at most
-24.9 GB of memory in any stage. The figures below are R16's, from
-[runs/r16_one_pass.rst](runs/r16_one_pass.rst) and
-[runs/signoff.csv](runs/signoff.csv). Hold at FF is +11.5 ps, above the
-10 ps margin that the block is handed off with. [signoff/pending](signoff/pending)
-is empty. **Release 1.0** is the commit that carries this README.
-`signoff run signoff/comber_dwu.toml --release` passed on R16's database at
-d4f6f10 (29 checks, the record check among them), after
-`make compare-views` had built the views from that database, and the
-commits after d4f6f10 change documents only. [doc/release.rst](doc/release.rst)
-lists the contents, the figures by run and what was not checked.
+![ECO 1: the 23 new cells and the nets on their pins highlighted over the placement, x 121 to 159 um and y 122 to 165 um, run R18](runs/images/eco1_r18.png)
 
-**ECO 1** (release 1.1 when signed off) refuses a START while either
-camera's `SIZE` holds a zero width or height, which left the sampler's clamp
-range empty ([doc/eco1.rst](doc/eco1.rst)). Release 1.0's RTL, bench and
-flow scripts stay as they are. The change is `eco/eco1.patch`, applied to a
-copy in the build folder, and a scripted stage (`make eco1`) that patches
-release 1.0's routed database, signed off by
-[signoff/comber_dwu_eco1.toml](signoff/comber_dwu_eco1.toml). ECO 1 is not
-signed off yet: its stage ran on R16's database in run R17
-([runs/r17_eco1.rst](runs/r17_eco1.rst)), and the one uninterrupted
-`make signoff` of both configurations from an empty build folder has not
-run. See "What is open".
+`comber_dwu` is signed off as **release 1.0** (commit 58fe6af). Run R16,
+one uninterrupted `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an
+empty build folder of a clean clone of 212c48f, ended **`SIGNOFF PASS`** for
+`comber_dwu` with every own check passing, in 3 h 25 min and at most
+24.9 GB in any stage, and `signoff run signoff/comber_dwu.toml --release`
+passed on its database at d4f6f10 (29 checks). The figures below are R16's,
+from [runs/r16_one_pass.rst](runs/r16_one_pass.rst) and
+[runs/signoff.csv](runs/signoff.csv). [doc/release.rst](doc/release.rst) is
+its release note. Run R18 rebuilt release 1.0 from an empty build folder of
+6c55f3b: its netlist and DEF equal R16's, and its sign-off figures are R16's
+to the last digit.
+
+**ECO 1** refuses a START while either camera's `SIZE` holds a zero width
+or height, a case that left the sampler's clamp range empty
+([doc/eco1.rst](doc/eco1.rst)). Release 1.0's RTL, bench and flow scripts
+stay as they are. The change is `eco/eco1.patch`, applied to a copy in the
+build folder, and a scripted stage (`make eco1`) that patches release 1.0's
+routed database, signed off by
+[signoff/comber_dwu_eco1.toml](signoff/comber_dwu_eco1.toml). **Release 1.1
+is not made yet.** In run R18 ([runs/r18_release_1_1.rst](runs/r18_release_1_1.rst))
+the uninterrupted `make signoff` of 6c55f3b built release 1.0 and ECO 1 in
+3 h 58 min, passed every own check on both databases and ended `SIGNOFF
+PASS` for `comber_dwu`, but the kernel stopped the ECO's sign-off run for
+want of memory, so the make ended with an error after 4 h 53 min.
+Run alone afterwards on R18's database with 8 jobs, `signoff run signoff/comber_dwu_eco1.toml --record` ended **`SIGNOFF PASS comber_dwu_eco1: 29 passed`** in 46 min (23 cells added, 8 removed, none moved, 202 nets routed again; setup +15.1 ps at SS, hold +11.5 ps at FF), but that is not the uninterrupted run that release 1.1 needs. The make now runs the two sign-off runs one after the other;
+that recipe has not run yet. See "What is open".
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
 frozen first; a55d1a5 is the one change that the rtl check of R09 called
@@ -85,19 +87,29 @@ passes through a macro is an estimate.
 
 ## What is open
 
-- ECO 1 is not signed off, and release 1.1 is not made. The uninterrupted
-  `make signoff` that rebuilds release 1.0 and then the ECO, and signs off
-  both, has not run, nor has `signoff run signoff/comber_dwu_eco1.toml
-  --release`. In run R17 ([runs/r17_eco1.rst](runs/r17_eco1.rst)) the ECO's
-  stage ran on R16's database. Its second patch passed 26 checks of the
-  sign-off and failed `equiv` and `rtl` (1,128 registers, from a copied
-  gate that read the reset synchronizer's flop where the new netlist reads
-  its test-mode bypass), `goals` (373 nets routed again against the plan's
-  120) and `record`. These four stand in [signoff/pending](signoff/pending).
-  The third patch, which the committed scripts compute, passed `equiv` on
-  its edited database but was not routed and signed off.
-- Nothing stands in signoff/pending for release 1.0. The items below are
-  limits of what was checked, not misses.
+- Release 1.1 is not made. One uninterrupted `make signoff` that ends
+  `SIGNOFF PASS` for both configurations is still to run, with the
+  sign-off runs one after the other as the Makefile now has them, and then
+  `signoff run signoff/comber_dwu_eco1.toml --release`, the release note and
+  the views' hand-off. In R18 the ECO's sign-off run was stopped by the
+  kernel for want of memory (section 5 of its record).
+- Nothing stands in [signoff/pending](signoff/pending) for release 1.0.
+  Nothing stands there for ECO 1 either: its separate sign-off run passed. The items below are limits of what was checked, not
+  misses.
+- ECO 1's plan first bounded the nets routed again at 120, counting only
+  the nets that the edit touches; that bound was not met (run R17: 373, of
+  which 189 clock nets that the router wrote back unchanged but for their
+  rule marks). The route now puts those wires back, and the plan bounds the
+  figure at 250 for the neighbours that the router moves to clear its
+  faults (R18: 202). See [doc/eco1.rst](doc/eco1.rst), section 3.1.
+- ECO 1 closes the empty clamp range only. A line pitch below 4 x width
+  bytes, a frame buffer that ends past 2^40, and `KEEP_TILES` after a
+  change of height still read outside the frame or its filled rows; they
+  stay the software's rules (Interface Specification, sections 4.2 and 4.4).
+  Frames of 1 x 17, 17 x 1 and 2 x 2 pixels were not run.
+- ECO 1's patch is found by simulation, and the sign-off's equivalence check
+  is its proof. Its `frozen` exceptions name eight release gates and rest on
+  release 1.0 rebuilding bit for bit, as R18 showed.
 - Every path through an SRAM rests on its typical-only view, so those timing
   figures are estimates. R16's worst hold path at FF ends at an SRAM input
   (+11.5 ps); beyond the SRAMs the worst is +12.5 ps.
@@ -121,7 +133,8 @@ passes through a macro is an estimate.
   6 and 8 cores. With ECO 1's function checks after the release's, a clean
   clone of 7c74a92 took 1312 s on 3 and 4 cores, beside a detailed route of
   12 threads (the flow through placement 1149 s, the function checks 484 s
-  and 508 s one after the other). The flow through placement sets the time. The two
+  and 508 s one after the other). CI of the last landing (129d5c1) took
+  1276 s. The flow through placement sets the time. The two
   timing-driven passes of global placement take about five minutes, and
   placement with one, virtual or no passes failed the 53% +- 1%
   utilization target in trials, so both passes stay.
@@ -157,7 +170,7 @@ jemalloc (Debian's `libjemalloc2`, preloaded for detailed routing).
 | `make eco-test` | runs the eco stage on the kit's stock gcd design in `build/eco_test`: pass-through, two repairs and a run that must fail |
 | `make views` | the hand-off views (GDS, LEF, Liberty for setup and for hold at SS and FF, netlist, SPEF, SDC) in `build/flow/views` |
 | `make compare-views` | times the Liberty models against flat timing of the final netlist and SPEF at each port group, at SS and FF, into `build/flow/compare_views` |
-| `make signoff` | builds every stage to GDS, release 1.0 and then ECO 1, runs `signoff run` on both configurations side by side with the project's own checks on both databases, each to its verdict (`SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`) |
+| `make signoff` | builds every stage to GDS, release 1.0 and then ECO 1, then runs `signoff run` on release 1.0 beside the project's own checks of its database, and then the same for ECO 1, each to its verdict (`SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-scan` | hold the placed design to the floorplan and scan chain targets |
 | `make clock-skew`, `make vt-share`, `make scan-sim`, `make reset-x-sim` | the own checks on the final layout and the RTL |
 | `python3 scripts/stage_times.py` | each flow stage's wall time and peak memory from GNU time's records in `build/flow/stamps`, failing where a stage is missing or exited with an error |
