@@ -179,5 +179,11 @@ the 192 clock nets' wires put back), passed every own check on both
 databases and ended ``SIGNOFF PASS`` for ``comber_dwu``. The kernel stopped
 the sign-off run of ``comber_dwu_eco1``, which ran beside the release's and
 the own checks, for want of memory, so the make ended with an error.
-Run alone afterwards on R18's database, the ECO's sign-off run ended ``SIGNOFF PASS`` with 29 checks, 202 nets routed again among its goals. The make now runs the two sign-off runs one after the
-other, and the uninterrupted run is to be made again.
+Run alone afterwards on R18's database, the ECO's sign-off run ended
+``SIGNOFF PASS`` with 29 checks, 202 nets routed again among its goals.
+
+Run R19, with the two sign-off runs one after the other, built the same
+databases as R18 (same SHA-1 sums of the final netlists and DEFs) and ended
+``SIGNOFF PASS`` for both configurations with every own check passing, in
+6 h 22 min against the 6 hours allowed. The ECO is released as release 1.1
+(Comber-DWU Release 1.1).

@@ -770,17 +770,20 @@ of the ECO's database into ``build/flow/views_eco1`` and compares its
 Liberty models with flat timing into ``build/flow/compare_views_eco1``, as
 section 7 describes for the release.
 
-ECO 1 is not yet released, and its views are not yet handed off. Run R18
-built it on release 1.0's rebuilt database; its figures that the chip reads
-are given in the following table beside release 1.0's from the same run.
+ECO 1 is released as release 1.1 (Comber-DWU Release 1.1), built in run
+R19. Its views are built by ``make eco1-views`` from the ECO's final
+database and have the names of release 1.0's. The LEF and the functional
+SDC are the same files as release 1.0's. The ECO's figures that the chip
+reads are given in the following table beside release 1.0's. R19 gave the
+same databases as R18, so the figures are those of both runs.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Figure (R18)
+   * - Figure (R18 and R19)
      - Release 1.0
-     - ECO 1
+     - Release 1.1
    * - Setup slack at SS, 909 ps
      - +15.1 ps
      - +15.1 ps

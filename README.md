@@ -25,20 +25,25 @@ its release note. Run R18 rebuilt release 1.0 from an empty build folder of
 6c55f3b: its netlist and DEF equal R16's, and its sign-off figures are R16's
 to the last digit.
 
-**ECO 1** refuses a START while either camera's `SIZE` holds a zero width
-or height, a case that left the sampler's clamp range empty
-([doc/eco1.rst](doc/eco1.rst)). Release 1.0's RTL, bench and flow scripts
-stay as they are. The change is `eco/eco1.patch`, applied to a copy in the
-build folder, and a scripted stage (`make eco1`) that patches release 1.0's
-routed database, signed off by
-[signoff/comber_dwu_eco1.toml](signoff/comber_dwu_eco1.toml). **Release 1.1
-is not made yet.** In run R18 ([runs/r18_release_1_1.rst](runs/r18_release_1_1.rst))
-the uninterrupted `make signoff` of 6c55f3b built release 1.0 and ECO 1 in
-3 h 58 min, passed every own check on both databases and ended `SIGNOFF
-PASS` for `comber_dwu`, but the kernel stopped the ECO's sign-off run for
-want of memory, so the make ended with an error after 4 h 53 min.
-Run alone afterwards on R18's database with 8 jobs, `signoff run signoff/comber_dwu_eco1.toml --record` ended **`SIGNOFF PASS comber_dwu_eco1: 29 passed`** in 46 min (23 cells added, 8 removed, none moved, 202 nets routed again; setup +15.1 ps at SS, hold +11.5 ps at FF), but that is not the uninterrupted run that release 1.1 needs. The make now runs the two sign-off runs one after the other;
-that recipe has not run yet. See "What is open".
+**Release 1.1** is release 1.0 with ECO 1, which refuses a START while
+either camera's `SIZE` holds a zero width or height, a case that left the
+sampler's clamp range empty ([doc/eco1.rst](doc/eco1.rst)). Release 1.0's
+RTL, bench and flow scripts stay as they are. The change is
+`eco/eco1.patch`, applied to a copy in the build folder, and a scripted
+stage (`make eco1`) that patches release 1.0's routed database, signed off
+by [signoff/comber_dwu_eco1.toml](signoff/comber_dwu_eco1.toml). Run R19
+([runs/r19_release_1_1.rst](runs/r19_release_1_1.rst)), one uninterrupted
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` from an empty build folder
+of a clean clone of 1eb9cc7, rebuilt release 1.0 bit for bit, made ECO 1
+and ended **`SIGNOFF PASS`** for `comber_dwu` (28 passed) and
+for `comber_dwu_eco1` (29 passed), with every own check passing
+on both databases, in 6 h 22 min 12 s (22 minutes over the 6 hours allowed) and at most 24.9 GB in any stage. ECO 1
+added 23 cells, removed 8, moved none and routed 202 nets
+again; setup is +15.1 ps at SS and hold +11.5 ps at FF, as in release 1.0.
+`signoff run signoff/comber_dwu_eco1.toml --release` passed (30 checks) on
+the ECO database of run R18 at 1eb9cc7, whose final netlist and DEF R19
+built again with the same SHA-1 sums. [doc/release_1_1.rst](doc/release_1_1.rst) is
+its release note.
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
 frozen first; a55d1a5 is the one change that the rtl check of R09 called
@@ -80,6 +85,7 @@ says otherwise; runs are recorded in [runs/runs.rst](runs/runs.rst).
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R16, signoff mutants | met |
 | Coverage | 90% of lines and branches | 97.8% and 96.7% | R16, signoff coverage | met |
 | Rebuild in one session | one `make signoff` in at most 6 h, no step above 40 GB | 3 h 25 min, 24.9 GB | R16, `scripts/stage_times.py` | met |
+| Rebuild of release 1.0 and ECO 1 in one session | one `make signoff` of both in at most 6 h, no step above 40 GB | 6 h 22 min, 24.9 GB | R19, GNU time of the make | missed |
 | Liberty models against flat timing | within 4 ps at every port group (integration notes) | within 2.9 ps at SS and 0.6 ps at FF | R16 database, `make compare-views` at d4f6f10 | met |
 
 The SRAM timing views are typical-only abstracts, so every timing figure that
@@ -87,21 +93,22 @@ passes through a macro is an estimate.
 
 ## What is open
 
-- Release 1.1 is not made. One uninterrupted `make signoff` that ends
-  `SIGNOFF PASS` for both configurations is still to run, with the
-  sign-off runs one after the other as the Makefile now has them, and then
-  `signoff run signoff/comber_dwu_eco1.toml --release`, the release note and
-  the views' hand-off. In R18 the ECO's sign-off run was stopped by the
-  kernel for want of memory (section 5 of its record).
-- Nothing stands in [signoff/pending](signoff/pending) for release 1.0.
-  Nothing stands there for ECO 1 either: its separate sign-off run passed. The items below are limits of what was checked, not
-  misses.
+- One `make signoff` of both configurations took 6 h 22 min in run R19,
+  against 6 h. The two sign-off runs, one after the other with 6 jobs each,
+  took 55 and 57 minutes, and a release check beside the flow's first hour
+  slowed it by about a quarter of an hour. It stands in
+  [signoff/pending](signoff/pending) as `rebuild_hours`. Nothing else
+  stands there. The items below are limits of what was checked, not
+  misses, except the landing checks' time.
+- The release check (`--release`) of release 1.1 ran on run R18's ECO
+  database at 1eb9cc7, which R19 built again file for file; it was not run
+  on R19's own build folder.
 - ECO 1's plan first bounded the nets routed again at 120, counting only
   the nets that the edit touches; that bound was not met (run R17: 373, of
   which 189 clock nets that the router wrote back unchanged but for their
   rule marks). The route now puts those wires back, and the plan bounds the
   figure at 250 for the neighbours that the router moves to clear its
-  faults (R18: 202). See [doc/eco1.rst](doc/eco1.rst), section 3.1.
+  faults (R18 and R19: 202). See [doc/eco1.rst](doc/eco1.rst), section 3.1.
 - ECO 1 closes the empty clamp range only. A line pitch below 4 x width
   bytes, a frame buffer that ends past 2^40, and `KEEP_TILES` after a
   change of height still read outside the frame or its filled rows; they
@@ -109,7 +116,7 @@ passes through a macro is an estimate.
   Frames of 1 x 17, 17 x 1 and 2 x 2 pixels were not run.
 - ECO 1's patch is found by simulation, and the sign-off's equivalence check
   is its proof. Its `frozen` exceptions name eight release gates and rest on
-  release 1.0 rebuilding bit for bit, as R18 showed.
+  release 1.0 rebuilding bit for bit, as R18 and R19 showed.
 - Every path through an SRAM rests on its typical-only view, so those timing
   figures are estimates. R16's worst hold path at FF ends at an SRAM input
   (+11.5 ps); beyond the SRAMs the worst is +12.5 ps.
@@ -133,8 +140,13 @@ passes through a macro is an estimate.
   6 and 8 cores. With ECO 1's function checks after the release's, a clean
   clone of 7c74a92 took 1312 s on 3 and 4 cores, beside a detailed route of
   12 threads (the flow through placement 1149 s, the function checks 484 s
-  and 508 s one after the other). CI of the last landing (129d5c1) took
-  1276 s. The flow through placement sets the time. The two
+  and 508 s one after the other). CI took 1276 s for the landing of
+  129d5c1 and 1544 s for that of 1eb9cc7, which ran the same checks, so the
+  last landing was slower than the 1354 s of release 1.0. Between the two
+  landings only a layout bound of the ECO's sign-off configuration changed
+  among the files that the landing checks read, and the machine's load
+  during CI is not known. The flow
+  through placement sets the time. The two
   timing-driven passes of global placement take about five minutes, and
   placement with one, virtual or no passes failed the 53% +- 1%
   utilization target in trials, so both passes stay.
