@@ -1,6 +1,6 @@
-===========================================
+============================================
 Comber-DWU ECO 1: Camera Size Check at START
-===========================================
+============================================
 
 1 Change
 ========

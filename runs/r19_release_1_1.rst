@@ -1,6 +1,6 @@
-=====================================================================
+========================================================================
 R19: Release 1.0 rebuilt and ECO 1 made and signed off, one make signoff
-=====================================================================
+========================================================================
 
 1 Run
 =====
