@@ -17,9 +17,10 @@ rebuild of both configurations may take, so that target is missed
 (section 4). ``signoff run signoff/comber_dwu_eco1.toml --release`` passed, with 30 checks
 passed and the record check matching every figure of ``runs/signoff.csv``,
 on the ECO database of run R18 at 1eb9cc7, whose final netlist and DEF R19
-built again with the same SHA-1 sums. Release 1.1 is the commit that
-carries this note, which changes only documents and the record after
-1eb9cc7.
+built again with the same SHA-1 sums. It passed again, 30 checks, on R19's
+own ECO database at 7adfc41, with the ``rebuild_hours`` row of section 4 in
+the pending list. Release 1.1 is the commit that carries this note, which
+changes only documents and the pending list after 1eb9cc7.
 
 Release 1.0 stays as it was released. Its RTL, testbench, model, cases and
 flow scripts are unchanged, and R19 rebuilt its final database with the final netlist and DEF of run R16, and its SPEF and GDS differ from
@@ -185,8 +186,7 @@ the views built from it.
   check on run R18's database ran beside the first hour of the flow and
   slowed it by about a quarter of an hour. No run has yet shown both
   configurations signed off within 6 hours. The miss stands in the pending
-  list as ``rebuild_hours``, listed after the release check of section 1
-  had run.
+  list as ``rebuild_hours``.
 * DRC ran on the windows that the sign-off command chose, not on the whole
   die.
 * The SRAM macros have typical-only timing views, so every path through a
@@ -204,8 +204,6 @@ the views built from it.
   release 1.0 rebuilding bit for bit.
 * The ECO's route moved release nets near the new wires. Each of them is
   judged again by the sign-off, and no other comparison of them was made.
-* The release check ran on R18's ECO database, which equals R19's file for
-  file, and not on R19's build folder.
 * ``make compare-views`` for release 1.0 was not run in R19 (the ``views``
   own check builds the views only), so R16's comparison stands for release
   1.0's figure in section 3.

@@ -153,9 +153,16 @@ and passed with the record check matching every figure of
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS comber_dwu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-R19's ECO database is file for file R18's (section 3), so this judges the
-database of release 1.1. The release check was not run again on R19's own
-build folder.
+R19's ECO database is file for file R18's (section 3). The release check
+was then run on R19's own build folder at 7adfc41 (12 jobs, 01:56 to 02:49),
+with the ``rebuild_hours`` row in the pending list, and passed again:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 3133 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS comber_dwu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 6 Time and memory by stage
 ==========================
@@ -268,8 +275,6 @@ beside it. No stage came near 40 GB.
   figures are estimates.
 * The ECO's route moved release nets near the new wires; each of them is
   judged again by the sign-off, and no other comparison of them was made.
-* The release check of section 5 judged R18's ECO database, which equals
-  R19's file for file; it was not run on R19's build folder.
 * The rebuild's 6 hours were not met. A run without other work beside it
   would still take about 6 h 7 min at these sign-off times (an estimate from R18's stage times), so the sign-off
   phases need more cores or fewer minutes before the bound can hold.

@@ -42,7 +42,8 @@ added 23 cells, removed 8, moved none and routed 202 nets
 again; setup is +15.1 ps at SS and hold +11.5 ps at FF, as in release 1.0.
 `signoff run signoff/comber_dwu_eco1.toml --release` passed (30 checks) on
 the ECO database of run R18 at 1eb9cc7, whose final netlist and DEF R19
-built again with the same SHA-1 sums. [doc/release_1_1.rst](doc/release_1_1.rst) is
+built again with the same SHA-1 sums, and again on R19's own database at
+7adfc41 with the pending row in place (30 checks, 52 min on 12 jobs). [doc/release_1_1.rst](doc/release_1_1.rst) is
 its release note.
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
@@ -100,9 +101,6 @@ passes through a macro is an estimate.
   [signoff/pending](signoff/pending) as `rebuild_hours`. Nothing else
   stands there. The items below are limits of what was checked, not
   misses, except the landing checks' time.
-- The release check (`--release`) of release 1.1 ran on run R18's ECO
-  database at 1eb9cc7, which R19 built again file for file; it was not run
-  on R19's own build folder.
 - ECO 1's plan first bounded the nets routed again at 120, counting only
   the nets that the edit touches; that bound was not met (run R17: 373, of
   which 189 clock nets that the router wrote back unchanged but for their
