@@ -18,7 +18,7 @@ rebuild of both configurations may take, so that target is missed
 passed and the record check matching every figure of ``runs/signoff.csv``,
 on the ECO database of run R18 at 1eb9cc7, whose final netlist and DEF R19
 built again with the same SHA-1 sums. It passed again, 30 checks, on R19's
-own ECO database at 7adfc41, with the ``rebuild_hours`` row of section 4 in
+own ECO database, from R19's checkout of 1eb9cc7 with the ``rebuild_hours`` row of section 4 in
 the pending list. Release 1.1 is the commit that carries this note, which
 changes only documents and the pending list after 1eb9cc7.
 

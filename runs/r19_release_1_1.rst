@@ -154,7 +154,7 @@ and passed with the record check matching every figure of
    SIGNOFF PASS comber_dwu_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 R19's ECO database is file for file R18's (section 3). The release check
-was then run on R19's own build folder at 7adfc41 (12 jobs, 01:56 to 02:49),
+was then run on R19's own build folder, from R19's checkout of 1eb9cc7 (12 jobs, 01:56 to 02:49),
 with the ``rebuild_hours`` row in the pending list, and passed again:
 
 .. code-block:: text

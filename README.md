@@ -42,8 +42,8 @@ added 23 cells, removed 8, moved none and routed 202 nets
 again; setup is +15.1 ps at SS and hold +11.5 ps at FF, as in release 1.0.
 `signoff run signoff/comber_dwu_eco1.toml --release` passed (30 checks) on
 the ECO database of run R18 at 1eb9cc7, whose final netlist and DEF R19
-built again with the same SHA-1 sums, and again on R19's own database at
-7adfc41 with the pending row in place (30 checks, 52 min on 12 jobs). [doc/release_1_1.rst](doc/release_1_1.rst) is
+built again with the same SHA-1 sums, and again on R19's own database, from
+R19's checkout of 1eb9cc7 with the pending list of 7adfc41 (30 checks, 52 min on 12 jobs). [doc/release_1_1.rst](doc/release_1_1.rst) is
 its release note.
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
