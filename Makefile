@@ -266,46 +266,76 @@ reset-x-sim-netlist: final
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level is rebuilt through the stamps, release 1.0 and then ECO 1. The
-# sign-off command then runs on release 1.0 with half the cores while the
-# project's own checks run on its final database, one after the other, and
-# then the same for ECO 1. Each check runs even when another fails; the last
-# lines give the verdicts. SIGNOFF_ARGS passes further options to the
-# command, such as --record.
+# Every level is rebuilt through the stamps, release 1.0 and then ECO 1, and
+# the sign-off command and the project's own checks run on both final
+# databases. Each check runs even when another fails; the last lines give
+# the verdicts. SIGNOFF_ARGS passes further options to the command, such as
+# --record.
 #
-# The two sign-off runs do not run side by side: in run R18 they did, beside
-# the own checks, and the kernel stopped the ECO's sign-off for want of
-# memory (its command held 14 GB, the release's 11 GB, with the tools of
-# both and an own check's 10 GB beside them on a 47 GB machine).
-OWN_CHECKS      := check-floorplan check-scan-final clock-skew vt-share \
-                   scan-sim reset-x-sim reset-x-sim-netlist
-ECO1_CHECKS     := eco1-views eco1-paths eco1-check-scan-final eco1-clock-skew eco1-vt-share \
-                   eco1-scan-sim eco1-reset-x-sim eco1-reset-x-sim-netlist
-SIGNOFF_OUT     := build/signoff/comber_dwu
+# The work is laid out in four steps, so that only one large process runs at
+# a time. A sign-off run holds 12 to 14 GB in its own process and up to 10 GB
+# more in its tools, and ECO 1's detailed route holds 24 GB. Two sign-off runs
+# side by side reached 44.7 GB of the 47 GB in their first 10 minutes (run
+# R20), and in run R18 the kernel stopped one of them for want of memory.
+#   1. Release 1.0 to its final stage, with ECO 1's synthesis beside it.
+#   2. ECO 1's edit and route, beside release 1.0's GDS, views and own checks.
+#   3. Release 1.0's sign-off run, beside ECO 1's final stage, GDS and own checks.
+#   4. ECO 1's sign-off run, alone and with every core.
+OWN_CHECKS       := check-floorplan check-scan-final clock-skew vt-share \
+                    scan-sim reset-x-sim reset-x-sim-netlist
+ECO1_CHECKS      := eco1-views eco1-paths eco1-check-scan-final eco1-clock-skew eco1-vt-share \
+                    eco1-scan-sim eco1-reset-x-sim eco1-reset-x-sim-netlist
+SIGNOFF_OUT      := build/signoff/comber_dwu
 ECO1_SIGNOFF_OUT := build/signoff/comber_dwu_eco1
-SIGNOFF_JOBS    := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-SIGNOFF_ARGS    ?=
+SIGNOFF_JOBS     := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
+SIGNOFF_ARGS     ?=
 
-# $(1): configuration, $(2): output folder, $(3): log, $(4): own checks
-define signoff_phase
-signoff run signoff/$(1).toml --out $(2) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-    > build/checks/$(3) 2>&1 & pid=$$!; \
-for check in $(4); do \
+# $(1): checks, run one after the other, each with its own log
+define own_checks
+for check in $(1); do \
     if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
         echo "$$check: pass"; \
     else \
-        echo "$$check: FAIL (build/checks/$$check.log)"; status=1; \
+        echo "$$check: FAIL (build/checks/$$check.log)"; failed=1; \
     fi; \
 done; \
-wait $$pid || status=1; \
-tail -n 1 build/checks/$(3)
+exit $$failed
 endef
 
-signoff: gds eco1_gds
+# $(1): configuration, $(2): output folder, $(3): log, $(4): jobs
+define signoff_run
+signoff run signoff/$(1).toml --out $(2) -j $(4) $(SIGNOFF_ARGS) > build/checks/$(3) 2>&1
+endef
+
+signoff:
 	@mkdir -p build/checks
 	@status=0; \
-	$(call signoff_phase,comber_dwu,$(SIGNOFF_OUT),signoff.log,views $(OWN_CHECKS)); \
-	$(call signoff_phase,comber_dwu_eco1,$(ECO1_SIGNOFF_OUT),signoff_eco1.log,$(ECO1_CHECKS)); \
+	$(MAKE) --no-print-directory eco1_synth > build/checks/eco1_synth.log 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory final || status=1; \
+	wait $$synth || { echo "eco1_synth: FAIL (build/checks/eco1_synth.log)"; status=1; }; \
+	[ $$status -eq 0 ] || exit 1; \
+	\
+	(failed=0; $(MAKE) --no-print-directory gds > build/checks/gds.log 2>&1 || exit 1; \
+	 $(call own_checks,views $(OWN_CHECKS))) & checks=$$!; \
+	$(MAKE) --no-print-directory eco1 || status=1; \
+	wait $$checks || status=1; \
+	[ -f $(STAMPS)/gds.done ] || { echo "gds: FAIL (build/checks/gds.log)"; exit 1; }; \
+	\
+	($(call signoff_run,comber_dwu,$(SIGNOFF_OUT),signoff.log,$(SIGNOFF_JOBS))) & release=$$!; \
+	eco1_built=0; \
+	if [ $$status -eq 0 ] && $(MAKE) --no-print-directory eco1_gds; then \
+	    eco1_built=1; \
+	    (failed=0; $(call own_checks,$(ECO1_CHECKS))) || status=1; \
+	else \
+	    status=1; \
+	fi; \
+	wait $$release || status=1; \
+	tail -n 1 build/checks/signoff.log; \
+	\
+	if [ $$eco1_built -eq 1 ]; then \
+	    $(call signoff_run,comber_dwu_eco1,$(ECO1_SIGNOFF_OUT),signoff_eco1.log,$(NUM_CORES)) || status=1; \
+	    tail -n 1 build/checks/signoff_eco1.log; \
+	fi; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

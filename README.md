@@ -180,7 +180,7 @@ jemalloc (Debian's `libjemalloc2`, preloaded for detailed routing).
 | `make eco-test` | runs the eco stage on the kit's stock gcd design in `build/eco_test`: pass-through, two repairs and a run that must fail |
 | `make views` | the hand-off views (GDS, LEF, Liberty for setup and for hold at SS and FF, netlist, SPEF, SDC) in `build/flow/views` |
 | `make compare-views` | times the Liberty models against flat timing of the final netlist and SPEF at each port group, at SS and FF, into `build/flow/compare_views` |
-| `make signoff` | builds every stage to GDS, release 1.0 and then ECO 1, then runs `signoff run` on release 1.0 beside the project's own checks of its database, and then the same for ECO 1, each to its verdict (`SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`) |
+| `make signoff` | builds every stage to GDS and runs `signoff run` and the project's own checks on release 1.0 and on ECO 1, in four steps that keep one large process at a time: release 1.0 to its final stage with ECO 1's synthesis beside it, ECO 1's edit and route beside release 1.0's GDS, views and own checks, release 1.0's sign-off run beside ECO 1's final stage, GDS and own checks, and ECO 1's sign-off run alone on every core (`SIGNOFF_ARGS=--record` rewrites `runs/signoff.csv`) |
 | `make check-floorplan`, `make check-scan` | hold the placed design to the floorplan and scan chain targets |
 | `make clock-skew`, `make vt-share`, `make scan-sim`, `make reset-x-sim` | the own checks on the final layout and the RTL |
 | `python3 scripts/stage_times.py` | each flow stage's wall time and peak memory from GNU time's records in `build/flow/stamps`, failing where a stage is missing or exited with an error |
