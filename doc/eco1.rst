@@ -187,3 +187,13 @@ databases as R18 (same SHA-1 sums of the final netlists and DEFs) and ended
 ``SIGNOFF PASS`` for both configurations with every own check passing, in
 6 h 22 min against the 6 hours allowed. The ECO is released as release 1.1
 (Comber-DWU Release 1.1).
+
+Two sign-off runs side by side held 44.7 GB of the 47 GB after 10 minutes
+(run R20a), so ``make signoff`` now keeps its large processes apart in four
+steps: release 1.0's flow with the ECO's synthesis beside it, the ECO's
+edit and route beside release 1.0's views and own checks, release 1.0's
+sign-off run beside the ECO's final stage and own checks, and the ECO's
+sign-off run alone. Run R20b made these steps from the ECO's edit on
+R19's release 1.0 database in 2 h 19 min, against 2 h 31 min for the same work
+in R19, built the same ECO database and ended ``SIGNOFF PASS`` for both
+configurations. A whole run in four steps has not yet been made.

@@ -264,6 +264,18 @@ setup uncertainty; before the clock tree the clocks are ideal.
      - 3 h 42 min release flow, 48 min ECO 1, 1 h 52 min both sign-offs, 6 h 22 min make in all (over 6 h)
      - 24.9 GB detailed route, 24.3 GB ECO route
      - r19_release_1_1.rst
+   * - R20
+     - 1eb9cc7 (R20a), 9e7fcfb (R20b), R19's databases
+     - R20a: both sign-off runs side by side, stopped at 14 min; R20b: ``make signoff`` in four steps from ECO 1's edit, ECO 1 made again (netlist and DEF equal R19's), ``SIGNOFF PASS`` for ``comber_dwu`` and ``comber_dwu_eco1``, every own check passing
+     - +15.1
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0 router; 0 in the sampled windows
+     - 22,480 (release 1.0), 22,482 (release 1.1)
+     - R20b: 2 h 19 min 5 s from ECO 1's edit to the end (R19: 2 h 31 min)
+     - R20a: 44.7 GB in use at 10 min; R20b: 31.2 GB in use
+     - r20_signoff_steps.rst
    * - R15 views
      - R15's final database, views and comparison as of this record, 3 threads
      - ``make views`` and ``make compare-views``, all 40 checks within 4 ps

@@ -97,7 +97,15 @@ passes through a macro is an estimate.
 - One `make signoff` of both configurations took 6 h 22 min in run R19,
   against 6 h. The two sign-off runs, one after the other with 6 jobs each,
   took 55 and 57 minutes, and a release check beside the flow's first hour
-  slowed it by about a quarter of an hour. It stands in
+  slowed it by about a quarter of an hour. The two sign-off runs cannot run
+  side by side: together they held 44.7 GB of the 47 GB after 10 minutes
+  (run R20a). Since 9e7fcfb `make signoff` runs in four steps that keep its
+  large processes apart (see the table of commands). Run R20b made the
+  steps after release 1.0's flow on R19's database in 2 h 19 min, against
+  2 h 31 min for the same work in R19, and ended `SIGNOFF PASS` for both
+  configurations with every own check passing. With release 1.0's flow at
+  its pace in R18 or R19, a whole run would take about 5 h 37 min or 6 h 1 min,
+  but no whole run in four steps has been made yet. The miss stands in
   [signoff/pending](signoff/pending) as `rebuild_hours`. Nothing else
   stands there. The items below are limits of what was checked, not
   misses, except the landing checks' time.
@@ -139,11 +147,12 @@ passes through a macro is an estimate.
   clone of 7c74a92 took 1312 s on 3 and 4 cores, beside a detailed route of
   12 threads (the flow through placement 1149 s, the function checks 484 s
   and 508 s one after the other). CI took 1276 s for the landing of
-  129d5c1 and 1544 s for that of 1eb9cc7, which ran the same checks, so the
-  last landing was slower than the 1354 s of release 1.0. Between the two
-  landings only a layout bound of the ECO's sign-off configuration changed
-  among the files that the landing checks read, and the machine's load
-  during CI is not known. The flow
+  129d5c1, 1544 s for that of 1eb9cc7 and 1961 s for that of 3cf39ef,
+  which ran the same checks, so the last landings were slower than the
+  1354 s of release 1.0. Between the first two landings only a layout bound
+  of the ECO's sign-off configuration changed among the files that the
+  landing checks read, and the third changed documents only, so the
+  difference lies with the machine, whose load during CI is not known. The flow
   through placement sets the time. The two
   timing-driven passes of global placement take about five minutes, and
   placement with one, virtual or no passes failed the 53% +- 1%
