@@ -21,6 +21,8 @@ R19's databases.
   stages and ECO 1's synthesis were up to date, so the run started with the
   ECO's edit. It began at 03:41:03 and ended at 06:00:08, 2 h 19 min 5 s
   later, with exit status 0.
+* R20c then ran release 1.0's and ECO 1's synthesis side by side in R20b's
+  build folder, as step 1 starts them, and afterwards release 1.0's alone.
 
 2 Two sign-off runs side by side
 ================================
@@ -157,6 +159,14 @@ wrote to ``runs/signoff.csv`` are those already committed, so the file did not c
 4 Time of a whole run
 =====================
 
+In R20c the two syntheses side by side took 10 min 50 s (release 1.0) and
+10 min 56 s (ECO 1), at 0.8 GB each, and wrote netlists with the SHA-1
+sums of R19's (be1fb205 and 4a25bc66). Release 1.0's synthesis alone then
+took 11 min 34 s, so the ECO's synthesis costs step 1 nothing. The same
+synthesis took 7 min 40 s in R18 and 9 min 21 s in R19, so the machine's
+pace differs between sessions by up to half, and that is the largest
+unknown in the time of a whole run.
+
 Step 1 is release 1.0's flow, which took 3 h 17 min 34 s to its final stage
 in R18 with little beside it and 3 h 41 min 30 s in R19 with a release check
 beside its first hour. With R20b's steps 2 to 4 after it, a whole
@@ -176,8 +186,8 @@ work beside it can shorten a sign-off run much below 50 min.
 =============
 
 * No whole ``make signoff`` from an empty build folder has run at 9e7fcfb.
-  Step 1 was up to date, so ECO 1's synthesis has not yet run beside
-  release 1.0's flow, and the time of a whole run is a projection from R18's
-  and R19's stages.
+  Step 1 was up to date in R20b, and R20c ran only the two syntheses of
+  step 1, so the time of a whole run is a projection from R18's and R19's
+  stages.
 * R20a was stopped after 14 minutes, so no verdict and no time of two
   sign-off runs side by side were measured.

@@ -266,7 +266,7 @@ setup uncertainty; before the clock tree the clocks are ideal.
      - r19_release_1_1.rst
    * - R20
      - 1eb9cc7 (R20a), 9e7fcfb (R20b), R19's databases
-     - R20a: both sign-off runs side by side, stopped at 14 min; R20b: ``make signoff`` in four steps from ECO 1's edit, ECO 1 made again (netlist and DEF equal R19's), ``SIGNOFF PASS`` for ``comber_dwu`` and ``comber_dwu_eco1``, every own check passing
+     - R20a: both sign-off runs side by side, stopped at 14 min; R20b: ``make signoff`` in four steps from ECO 1's edit, ECO 1 made again (netlist and DEF equal R19's), ``SIGNOFF PASS`` for ``comber_dwu`` and ``comber_dwu_eco1``, every own check passing; R20c: both syntheses side by side, netlists equal R19's
      - +15.1
      - 0
      - +11.5 (FF)

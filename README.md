@@ -105,7 +105,9 @@ passes through a macro is an estimate.
   2 h 31 min for the same work in R19, and ended `SIGNOFF PASS` for both
   configurations with every own check passing. With release 1.0's flow at
   its pace in R18 or R19, a whole run would take about 5 h 37 min or 6 h 1 min,
-  but no whole run in four steps has been made yet. The miss stands in
+  but no whole run in four steps has been made yet. The machine's pace
+  differs between sessions: release 1.0's synthesis took 7 min 40 s in R18
+  and 11 min 34 s in R20c. The miss stands in
   [signoff/pending](signoff/pending) as `rebuild_hours`. Nothing else
   stands there. The items below are limits of what was checked, not
   misses, except the landing checks' time.
