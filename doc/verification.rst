@@ -444,7 +444,8 @@ most of it in the carry-save multipliers of the mapping lane:
    vvp -n comber_dwu_tb.vvp +test=new_image
 
 The project's own checks beside the sign-off command are listed in the
-following table. ``make signoff`` runs all of them after the sign-off
+following table. ``make signoff`` runs all of them on release 1.0's and on
+ECO 1's final database, beside the flow's later stages and the sign-off
 command, and each one fails on a missing input file or a run that does not
 reach its end.
 
