@@ -156,10 +156,10 @@ passes through a macro is an estimate.
   landing checks read, and the third changed documents only, so the
   difference lies with the machine, whose load during CI is not known. A
   clean clone of a412368 took 1922 s on an otherwise idle machine in the
-  session of run R20, with the flow through placement at 1703 s (synthesis
-  11 min 10 s, floorplan 1 min 57 s, placement 15 min 17 s, against 7 min
-  40 s, 1 min 19 s and 10 min 40 s in R18), so the landing checks' time
-  follows the machine's pace. The flow
+  session of run R20, with the flow through placement at 1703 s. Its
+  synthesis, on one thread, took 11 min 10 s there, against 7 min 40 s for
+  the same synthesis in R18, so the landing checks' time follows the
+  machine's pace. The flow
   through placement sets the time. The two
   timing-driven passes of global placement take about five minutes, and
   placement with one, virtual or no passes failed the 53% +- 1%
