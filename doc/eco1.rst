@@ -196,4 +196,13 @@ sign-off run beside the ECO's final stage and own checks, and the ECO's
 sign-off run alone. Run R20b made these steps from the ECO's edit on
 R19's release 1.0 database in 2 h 19 min, against 2 h 31 min for the same work
 in R19, built the same ECO database and ended ``SIGNOFF PASS`` for both
-configurations. A whole run in four steps has not yet been made.
+configurations. Run R21 made the four steps from an empty build folder.
+Release 1.0's frozen flow took 4 h 18 min that day, against 3 h 18 min in
+R18, so the run was stopped after its third step at 5 h 38 min 41 s, with both
+final databases equal to R19's and release 1.0's sign-off run at
+``SIGNOFF PASS``. The steps after the flow need at least 2 h 10 min,
+because the ECO's route and each sign-off run each need about half of the
+machine's 47 GB, so one rebuild of both configurations ends within 6 hours
+only when the frozen flow takes at most about 3 h 50 min. After three
+attempts (R18, R19 and R21) that target stands as missed, with R19's
+6 h 22 min as the best figure.

@@ -276,6 +276,18 @@ setup uncertainty; before the clock tree the clocks are ideal.
      - R20b: 2 h 19 min 5 s from ECO 1's edit to the end (R19: 2 h 31 min)
      - R20a: 44.7 GB in use at 10 min; R20b: 31.2 GB in use
      - r20_signoff_steps.rst
+   * - R21
+     - a688b3e, one ``make signoff`` in four steps from an empty build folder on 12 threads, stopped after step 3
+     - release 1.0 rebuilt (netlist and DEF equal R16's), ECO 1 made (netlist and DEF equal R18's), ``comber_dwu`` ``SIGNOFF PASS``, every own check passing on both databases; ECO 1's sign-off run not started
+     - +15.1
+     - 0
+     - +11.5 (FF)
+     - none
+     - 0 router; 0 in the sampled windows
+     - 22,480 (release 1.0), 22,482 (release 1.1)
+     - 4 h 18 min release flow, 27 min step 2, 54 min step 3, stopped at 5 h 38 min 41 s
+     - 24.8 GB detailed route, 31.1 GB in use in step 3
+     - r21_whole_run.rst
    * - R15 views
      - R15's final database, views and comparison as of this record, 3 threads
      - ``make views`` and ``make compare-views``, all 40 checks within 4 ps

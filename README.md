@@ -44,7 +44,12 @@ again; setup is +15.1 ps at SS and hold +11.5 ps at FF, as in release 1.0.
 the ECO database of run R18 at 1eb9cc7, whose final netlist and DEF R19
 built again with the same SHA-1 sums, and again on R19's own database, from
 R19's checkout of 1eb9cc7 with the pending list of 7adfc41 (30 checks, 52 min on 12 jobs). [doc/release_1_1.rst](doc/release_1_1.rst) is
-its release note.
+its release note. Run R21
+([runs/r21_whole_run.rst](runs/r21_whole_run.rst)) made the four steps of
+`make signoff` from an empty build folder of a688b3e and was stopped after
+its third step, since release 1.0's flow alone took 4 h 18 min that day.
+Release 1.1 is therefore not signed off against the 6 hours of one rebuild
+(see What is open).
 
 RTL freeze is declared at commit a55d1a5. The RTL of R05 to R09 (02e9bc2) was
 frozen first; a55d1a5 is the one change that the rtl check of R09 called
@@ -86,7 +91,7 @@ says otherwise; runs are recorded in [runs/runs.rst](runs/runs.rst).
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | R16, signoff mutants | met |
 | Coverage | 90% of lines and branches | 97.8% and 96.7% | R16, signoff coverage | met |
 | Rebuild in one session | one `make signoff` in at most 6 h, no step above 40 GB | 3 h 25 min, 24.9 GB | R16, `scripts/stage_times.py` | met |
-| Rebuild of release 1.0 and ECO 1 in one session | one `make signoff` of both in at most 6 h, no step above 40 GB | 6 h 22 min, 24.9 GB | R19, GNU time of the make | missed |
+| Rebuild of release 1.0 and ECO 1 in one session | one `make signoff` of both in at most 6 h, no step above 40 GB | 6 h 22 min, 24.9 GB in R19; R21 in four steps stopped after step 3 at 5 h 38 min 41 s, its release flow alone 4 h 18 min | R19 and R21, GNU time of the make and its stages | missed, not signed off |
 | Liberty models against flat timing | within 4 ps at every port group (integration notes) | within 2.9 ps at SS and 0.6 ps at FF | R16 database, `make compare-views` at d4f6f10 | met |
 
 The SRAM timing views are typical-only abstracts, so every timing figure that
@@ -94,20 +99,22 @@ passes through a macro is an estimate.
 
 ## What is open
 
-- One `make signoff` of both configurations took 6 h 22 min in run R19,
-  against 6 h. The two sign-off runs, one after the other with 6 jobs each,
-  took 55 and 57 minutes, and a release check beside the flow's first hour
-  slowed it by about a quarter of an hour. The two sign-off runs cannot run
-  side by side: together they held 44.7 GB of the 47 GB after 10 minutes
-  (run R20a). Since 9e7fcfb `make signoff` runs in four steps that keep its
-  large processes apart (see the table of commands). Run R20b made the
-  steps after release 1.0's flow on R19's database in 2 h 19 min, against
-  2 h 31 min for the same work in R19, and ended `SIGNOFF PASS` for both
-  configurations with every own check passing. With release 1.0's flow at
-  its pace in R18 or R19, a whole run would take about 5 h 37 min or 6 h 1 min,
-  but no whole run in four steps has been made yet. The machine's pace
-  differs between sessions: release 1.0's synthesis took 7 min 40 s in R18
-  and 11 min 34 s in R20c. The miss stands in
+- One `make signoff` of both configurations has not ended within 6 hours in
+  three attempts, so release 1.1 is not signed off against that target. In
+  run R18 the two sign-off runs side by side ran out of memory. Run R19
+  ran them one after the other and took 6 h 22 min, the best figure. Run
+  R21 made the four steps of 9e7fcfb (see the table of commands) from an
+  empty build folder, and release 1.0's frozen flow alone took 4 h 18 min
+  that day, against 3 h 18 min in R18 and 3 h 42 min in R19. It was
+  stopped after its third step, at 5 h 38 min 41 s, when it could no
+  longer end within 6 hours. Both final netlists and DEFs were equal to
+  R19's, and release 1.0's sign-off run ended `SIGNOFF PASS`. The steps after
+  the flow need 2 h 10 to 2 h 19 min (runs R20b and R21), because
+  the ECO's detailed route (24.4 GB) and each sign-off run (20 to 24 GB
+  for most of its time) fit in the 47 GB only one at a time. The bound
+  therefore holds only when the frozen flow takes at most about 3 h 40 to
+  3 h 50 min, which depends on the machine's pace on the day.
+  The miss stands in
   [signoff/pending](signoff/pending) as `rebuild_hours`. Nothing else
   stands there. The items below are limits of what was checked, not
   misses, except the landing checks' time.
