@@ -24,9 +24,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS) \
 
 .PHONY: all synth floorplan place cts grt route eco final gds check-floorplan check-scan utilization clean FORCE \
         check-scan-final clock-skew vt-share scan-sim reset-x-sim reset-x-sim-netlist signoff views \
-        compare-views eco-test eco1-source eco1_synth eco1 eco1_final eco1_gds \
-        eco1-check-scan-final eco1-clock-skew eco1-vt-share eco1-scan-sim eco1-reset-x-sim \
-        eco1-reset-x-sim-netlist eco1-paths eco1-views
+        compare-views eco-test
 all: place
 
 # ------------------------------------------------------------------------------
@@ -109,57 +107,6 @@ $(eval $(call stage,eco,route,$(ECO_INPUTS),run RUN_SCRIPT=$(CURDIR)/flow/eco.tc
     $(WITH_JEMALLOC) $(TIME) $(STAMPS)/eco.time $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route))
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),do-finish))
 $(eval $(call stage,gds,final,$(GDS_INPUTS),do-gds))
-
-# ------------------------------------------------------------------------------
-# ECO 1
-# ------------------------------------------------------------------------------
-
-# Release 1.0's sources stay as they are. The ECO's RTL, testbench, model and
-# cases are eco/eco1.patch applied to a copy in the build folder, which is
-# replaced only when its content changes.
-ECO1_SRC     := $(CURDIR)/build/eco1/src
-ECO1_RESULTS := $(WORK)/results/asap7/comber_dwu/eco1
-ECO1_VERILOG := $(patsubst $(CURDIR)/rtl/%,$(ECO1_SRC)/rtl/%,$(VERILOG_FILES))
-ECO1_ORFS    := FLOW_VARIANT=eco1 VERILOG_FILES='$(ECO1_VERILOG)'
-
-eco1-source:
-	@rm -rf $(ECO1_SRC).new && mkdir -p $(ECO1_SRC).new
-	@cp -r rtl tb model tests $(ECO1_SRC).new/
-	@find $(ECO1_SRC).new -name __pycache__ -prune -exec rm -rf {} +
-	@patch -p1 -s -d $(ECO1_SRC).new < eco/eco1.patch
-	@if [ -d $(ECO1_SRC) ] && diff -r -q $(ECO1_SRC) $(ECO1_SRC).new > /dev/null; then \
-	    rm -rf $(ECO1_SRC).new; \
-	else \
-	    rm -rf $(ECO1_SRC) && mv $(ECO1_SRC).new $(ECO1_SRC) && echo "eco1-source: patched copy written"; \
-	fi
-
-$(STAMPS)/eco1_synth.sum: eco1-source
-$(eval $(call stage,eco1_synth,,$(ECO1_VERILOG) flow/config.mk,$(ECO1_ORFS) clean_synth synth))
-
-# The edit works on release 1.0's final database and netlist. The patch is
-# computed from the two netlists, the cells are added and placed, the touched
-# nets routed, and the result finished and streamed as the flow variant eco1.
-ECO1_LIBS   := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT,\
-               $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
-               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
-ECO1_PATCH  := $(ECO1_RESULTS)/eco1_patch.json
-ECO1_INPUTS := $(STAMPS)/final.sum eco/eco1_patch.py eco/eco1.tcl eco/eco1_route.tcl flow/row_orient.tcl \
-               flow/route_steps.tcl
-ECO1_EDIT   := mkdir -p $(ECO1_RESULTS) && cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/5_route.sdc && \
-               $(TIME) $(STAMPS)/eco1.time python3 eco/eco1_patch.py --old $(RESULTS)/6_final.v \
-               --new $(ECO1_RESULTS)/1_2_yosys.v --lib $(ECO1_LIBS) --hold scan_en=0 \
-               --dont-use $(foreach pattern,$(DONT_USE),'$(pattern)') \
-               --inserted 'scan_out*' --out $(ECO1_PATCH) > $(ECO1_RESULTS)/eco1_patch.log 2>&1 && \
-               cat $(ECO1_RESULTS)/eco1_patch.log
-
-$(STAMPS)/eco1.done: | $(STAMPS)/final.done
-$(eval $(call stage,eco1,eco1_synth,$(ECO1_INPUTS),$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1.tcl RUN_LOG_NAME_STEM=5_4_eco1 \
-    ECO1_START=../base/6_final.odb ECO1_PATCH=$(ECO1_PATCH),$(ECO1_EDIT),,\
-    $(WITH_JEMALLOC) $(TIME) $(STAMPS)/eco1.time $(ORFS) $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_route.tcl \
-    RUN_LOG_NAME_STEM=5_5_eco1_route))
-$(eval $(call stage,eco1_final,eco1,flow/config.mk,$(ECO1_ORFS) do-finish))
-$(eval $(call stage,eco1_gds,eco1_final,flow/config.mk,$(ECO1_ORFS) do-gds))
 
 # ------------------------------------------------------------------------------
 # Checks and reports
@@ -266,104 +213,30 @@ reset-x-sim-netlist: final
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Every level is rebuilt through the stamps, release 1.0 and then ECO 1, and
-# the sign-off command and the project's own checks run on both final
-# databases. Each check runs even when another fails; the last lines give
-# the verdicts. SIGNOFF_ARGS passes further options to the command, such as
-# --record.
-#
-# The work is laid out in four steps, so that only one large process runs at
-# a time. A sign-off run holds 12 to 14 GB in its own process and up to 10 GB
-# more in its tools, and ECO 1's detailed route holds 24 GB. Two sign-off runs
-# side by side reached 44.7 GB of the 47 GB in their first 10 minutes (run
-# R20), and in run R18 the kernel stopped one of them for want of memory.
-#   1. Release 1.0 to its final stage, with ECO 1's synthesis beside it.
-#   2. ECO 1's edit and route, beside release 1.0's GDS, views and own checks.
-#   3. Release 1.0's sign-off run, beside ECO 1's final stage, GDS and own checks.
-#   4. ECO 1's sign-off run, alone and with every core.
-OWN_CHECKS       := check-floorplan check-scan-final clock-skew vt-share \
-                    scan-sim reset-x-sim reset-x-sim-netlist
-ECO1_CHECKS      := eco1-views eco1-paths eco1-check-scan-final eco1-clock-skew eco1-vt-share \
-                    eco1-scan-sim eco1-reset-x-sim eco1-reset-x-sim-netlist
-SIGNOFF_OUT      := build/signoff/comber_dwu
-ECO1_SIGNOFF_OUT := build/signoff/comber_dwu_eco1
-SIGNOFF_JOBS     := $(shell echo $$(( ($(NUM_CORES) + 1) / 2 )))
-SIGNOFF_ARGS     ?=
+# Every level is rebuilt through the stamps, then the sign-off command and the
+# project's own checks run side by side. Each check runs even when another
+# fails; the last lines give the verdicts. SIGNOFF_ARGS passes further options
+# to the command, such as --record.
+OWN_CHECKS   := check-floorplan check-scan-final clock-skew vt-share \
+                scan-sim reset-x-sim reset-x-sim-netlist
+SIGNOFF_OUT  := build/signoff/comber_dwu
+SIGNOFF_ARGS ?=
 
-# $(1): checks, run one after the other, each with its own log
-define own_checks
-for check in $(1); do \
-    if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
-        echo "$$check: pass"; \
-    else \
-        echo "$$check: FAIL (build/checks/$$check.log)"; failed=1; \
-    fi; \
-done; \
-exit $$failed
-endef
-
-# $(1): configuration, $(2): output folder, $(3): log, $(4): jobs
-define signoff_run
-signoff run signoff/$(1).toml --out $(2) -j $(4) $(SIGNOFF_ARGS) > build/checks/$(3) 2>&1
-endef
-
-signoff:
+signoff: gds
 	@mkdir -p build/checks
 	@status=0; \
-	$(MAKE) --no-print-directory eco1_synth > build/checks/eco1_synth.log 2>&1 & synth=$$!; \
-	$(MAKE) --no-print-directory final || status=1; \
-	wait $$synth || { echo "eco1_synth: FAIL (build/checks/eco1_synth.log)"; status=1; }; \
-	[ $$status -eq 0 ] || exit 1; \
-	\
-	(failed=0; $(MAKE) --no-print-directory gds > build/checks/gds.log 2>&1 || exit 1; \
-	 $(call own_checks,views $(OWN_CHECKS))) & checks=$$!; \
-	$(MAKE) --no-print-directory eco1 || status=1; \
-	wait $$checks || status=1; \
-	[ -f $(STAMPS)/gds.done ] || { echo "gds: FAIL (build/checks/gds.log)"; exit 1; }; \
-	\
-	($(call signoff_run,comber_dwu,$(SIGNOFF_OUT),signoff.log,$(SIGNOFF_JOBS))) & release=$$!; \
-	eco1_built=0; \
-	if [ $$status -eq 0 ] && $(MAKE) --no-print-directory eco1_gds; then \
-	    eco1_built=1; \
-	    (failed=0; $(call own_checks,$(ECO1_CHECKS))) || status=1; \
-	else \
-	    status=1; \
-	fi; \
-	wait $$release || status=1; \
+	signoff run signoff/comber_dwu.toml --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) \
+	    > build/checks/signoff.log 2>&1 & command_pid=$$!; \
+	for check in views $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > build/checks/$$check.log 2>&1; then \
+	        echo "$$check: pass"; \
+	    else \
+	        echo "$$check: FAIL (build/checks/$$check.log)"; status=1; \
+	    fi; \
+	done; \
+	wait $$command_pid || status=1; \
 	tail -n 1 build/checks/signoff.log; \
-	\
-	if [ $$eco1_built -eq 1 ]; then \
-	    $(call signoff_run,comber_dwu_eco1,$(ECO1_SIGNOFF_OUT),signoff_eco1.log,$(NUM_CORES)) || status=1; \
-	    tail -n 1 build/checks/signoff_eco1.log; \
-	fi; \
 	exit $$status
-
-# ------------------------------------------------------------------------------
-# Own checks on ECO 1
-# ------------------------------------------------------------------------------
-
-# The release's checks, given the ECO's final database and patched RTL. The
-# floorplan check reads the placement stage, which the ECO does not have.
-ECO1_FINAL := FINAL_ODB=$(ECO1_RESULTS)/6_final.odb FINAL_SPEF=$(ECO1_RESULTS)/6_final.spef \
-              FINAL_V=$(ECO1_RESULTS)/6_final.v RESET_X_RTL=$(ECO1_SRC)/rtl
-
-eco1-check-scan-final eco1-clock-skew eco1-vt-share eco1-scan-sim eco1-reset-x-sim eco1-reset-x-sim-netlist: eco1_gds
-	$(MAKE) --no-print-directory $(@:eco1-%=%) $(ECO1_FINAL)
-
-# Timing through every net that the edit touched, on release 1.0's and on the
-# ECO's final database, each with its own extraction
-ECO1_PATHS := $(ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1_paths.tcl ECO1_PATCH=$(ECO1_PATCH)
-
-eco1-paths: eco1_final
-	$(ECO1_PATHS) ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef \
-	    ECO1_PATHS_REPORT=$(ECO1_RESULTS)/eco1_paths_before.rpt
-	$(ECO1_PATHS) ODB_FILE=$(ECO1_RESULTS)/6_final.odb SPEF_FILE=$(ECO1_RESULTS)/6_final.spef \
-	    ECO1_PATHS_REPORT=$(ECO1_RESULTS)/eco1_paths_after.rpt
-
-# Hand-off views of the ECO's database, built and compared as the release's
-eco1-views: eco1_gds
-	$(MAKE) --no-print-directory compare-views RESULTS=$(ECO1_RESULTS) VIEWS=$(WORK)/views_eco1 \
-	    COMPARE=$(WORK)/compare_views_eco1
 
 clean:
 	rm -rf $(WORK)

@@ -80,7 +80,8 @@
       "+test=refill",
       "+test=pending_hit",
       "+test=new_image",
-      "+test=gain_corner"
+      "+test=gain_corner",
+      "+test=size_check"
     ],
     "timescale": "1ns/1ps"
   },

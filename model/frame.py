@@ -60,6 +60,20 @@ class Camera:
 
 
 # ----------------------------------------------------------------------------
+# START decision
+# ----------------------------------------------------------------------------
+
+def start_refused(regs):
+    """A START ends with ERROR and starts nothing while either camera's
+    image has a width or height of zero. The smallest image is 1 x 1."""
+    for cam in (0, 1):
+        camera = Camera(regs, cam)
+        if camera.width == 0 or camera.height == 0:
+            return True
+    return False
+
+
+# ----------------------------------------------------------------------------
 # Frame
 # ----------------------------------------------------------------------------
 
@@ -74,6 +88,7 @@ def corrected_sample(regs, cameras, gains, seed, cam, column, row):
 def render(regs, gains, seed, trace=None):
     """Returns (pixels, gains_after). trace, if a list, receives one tuple per
     corrected sample: (info, column, row, corrected pixel)."""
+    assert not start_refused(regs), "no frame runs on an empty camera image"
     cameras = [Camera(regs, 0), Camera(regs, 1)]
     sums = [[0] * photo.SEGMENTS, [0] * photo.SEGMENTS]
     sum_mask = (1 << photo.EXPOSURE_SUM_BITS) - 1

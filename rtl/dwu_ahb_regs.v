@@ -188,7 +188,8 @@ module dwu_ahb_regs (
     reg         data_ctrl;
     reg  [10:0] data_word;
 
-    wire start_refused = ahb_hwdata[0] && (start_pending || core_in_reset);
+    wire size_empty;
+    wire start_refused = ahb_hwdata[0] && (start_pending || core_in_reset || size_empty);
 
     always @(posedge fab_clk) begin
         if (!fab_rst_n) begin
@@ -247,7 +248,8 @@ module dwu_ahb_regs (
     assign ahb_hresp     = state[1];
 
     wire register_write = state == ST_READY && data_active && data_write && !data_gain && !data_ctrl && fab_rst_n_sync;
-    wire start_accept   = state == ST_WAIT && data_ctrl && fab_rst_n_sync && ahb_hwdata[0] && !start_pending && !core_in_reset;
+    wire start_accept   = state == ST_WAIT && data_ctrl && fab_rst_n_sync && ahb_hwdata[0] && !start_pending && !core_in_reset &&
+                          !size_empty;
 
     assign start_request = start_accept;
 
@@ -296,6 +298,11 @@ module dwu_ahb_regs (
     reg  [191:0] live_k;
     integer      i;
     integer      c;
+
+    // A camera image of zero width or height leaves the sampler's clamp range
+    // empty, so a START with one is refused before it reaches the staging set.
+    assign size_empty = live_width[11:0] == 12'd0 || live_width[23:12] == 12'd0 ||
+                        live_height[11:0] == 12'd0 || live_height[23:12] == 12'd0;
 
     always @(posedge fab_clk) begin
         if (!fab_rst_n_sync) begin

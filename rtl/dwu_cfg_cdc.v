@@ -115,6 +115,7 @@ module dwu_cfg_cdc (
 
     reg  [2:0] start_state;
     reg        frame_running;
+    reg        frame_ended;
     reg        idle_now;
     reg        idle_before;
 
@@ -129,10 +130,11 @@ module dwu_cfg_cdc (
             gain_flush <= 1'b0;
             frame_go <= 1'b0;
             frame_running <= 1'b0;
+            frame_ended <= 1'b0;
             idle_now <= 1'b0;
             idle_before <= 1'b0;
         end else begin
-            idle_now <= walker_idle && pipe_empty && fill_idle && exposure_idle && !frame_running;
+            idle_now <= walker_idle && pipe_empty && fill_idle && exposure_idle && (!frame_running || frame_ended);
             idle_before <= idle_now;
             cfg_load <= 1'b0;
             tile_flush <= 1'b0;
@@ -174,9 +176,14 @@ module dwu_cfg_cdc (
                 end
             endcase
 
-            if (frame_go)
+            // The levels that cross as STATUS bits change on separate edges.
+            // frame_running rises ahead of start_ack and falls a cycle after
+            // exposure_running rises, so no fab_clk edge can read a frame
+            // and its rewrite both idle.
+            frame_ended <= frame_done;
+            if (start_state == START_LOAD)
                 frame_running <= 1'b1;
-            else if (frame_done)
+            else if (frame_ended)
                 frame_running <= 1'b0;
         end
     end
@@ -192,6 +199,10 @@ module dwu_cfg_cdc (
         else
             exposure_running <= !exposure_idle;
     end
+
+    status_one_change: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+        $countones({start_ack, frame_running, exposure_running}
+                   ^ $past({start_ack, frame_running, exposure_running})) <= 1);
 
     dwu_sync_cell u_frame_busy_sync (
         .clk (fab_clk),
@@ -210,7 +221,6 @@ module dwu_cfg_cdc (
     // ------------------------------------------------------------------------
     dwu_cfg_event u_frame_done_event (
         .src_clk      (core_clk),
-        .src_rst_n    (core_rst_n),
         .src_event    (frame_done),
         .dst_in_reset (fab_in_reset),
         .dst_clk      (fab_clk),
@@ -220,7 +230,6 @@ module dwu_cfg_cdc (
 
     dwu_cfg_event u_axi_error_event (
         .src_clk      (core_clk),
-        .src_rst_n    (core_rst_n),
         .src_event    (axi_error),
         .dst_in_reset (fab_in_reset),
         .dst_clk      (fab_clk),

@@ -5,7 +5,6 @@
 
 module dwu_cfg_event (
     input  wire src_clk,
-    input  wire src_rst_n,
     input  wire src_event,
     input  wire dst_in_reset,
     input  wire dst_clk,
@@ -17,7 +16,10 @@ module dwu_cfg_event (
     // Source side
     // ------------------------------------------------------------------------
     // Events that arrive while a handshake is open are merged into one.
-    // Events are dropped while the destination is seen in reset.
+    // Events are dropped while the destination is seen in reset. The source
+    // reset clears neither the flag nor the pending event, so an event raised
+    // before a core reset still reaches the destination, which the minimum
+    // reset length leaves time for.
     reg  flag;
     reg  pending;
     reg  ack;
@@ -30,7 +32,7 @@ module dwu_cfg_event (
     );
 
     always @(posedge src_clk) begin
-        if (!src_rst_n || dst_in_reset) begin
+        if (dst_in_reset) begin
             flag <= 1'b0;
             pending <= 1'b0;
         end else if (!flag && !ack_sync && (pending || src_event)) begin

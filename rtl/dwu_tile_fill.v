@@ -276,10 +276,8 @@ module dwu_tile_fill (
             beat_valid <= 1'b0;
             beat_index <= 2'd0;
             desc_head  <= 5'd0;
-            axi_error  <= 1'b0;
         end else begin
             beat_valid <= axi_rvalid & axi_rready;
-            axi_error  <= beat_valid & (beat_resp != 2'd0);
             if (beat_valid) begin
                 beat_index <= beat_last ? 2'd0 : beat_index + 2'd1;
                 if (beat_last)
@@ -287,6 +285,11 @@ module dwu_tile_fill (
             end
         end
     end
+
+    // The error pulse is left out of reset, so an error beat taken just
+    // before a core reset still raises its event.
+    always @(posedge clk)
+        axi_error <= beat_valid & (beat_resp != 2'd0);
 
     // The head descriptor is read a cycle early. An entry is written at least
     // five cycles before the first beat of its burst can arrive.

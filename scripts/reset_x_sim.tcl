@@ -90,7 +90,8 @@ if {$netlist eq ""} {
 # Compile
 # ------------------------------------------------------------------------------
 
-if {[catch {exec iverilog -g2012 -s dwu_reset_x_tb -o $out/sim.vvp {*}$sources >& $out/compile.log}]} {
+# Icarus has no concurrent assertions. The RTL's are checked in the bench.
+if {[catch {exec iverilog -g2012 -gsupported-assertions -s dwu_reset_x_tb -o $out/sim.vvp {*}$sources >& $out/compile.log}]} {
     puts [exec tail -n 20 $out/compile.log]
     puts "reset_x_sim: FAIL, compile error (see $out/compile.log)"
     exit 1

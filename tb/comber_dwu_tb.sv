@@ -37,6 +37,7 @@ module comber_dwu_tb;
     localparam int OP_LATENCY = 5;
     localparam int OP_MARK    = 6;
     localparam int OP_COUNT   = 7;
+    localparam int OP_START   = 8;
 
     localparam int RESP_OKAY  = 0;
     localparam int RESP_ERROR = 1;
@@ -206,18 +207,37 @@ module comber_dwu_tb;
     int          count_tiles = 0;
     int          count_span = 0;
 
+    // The cases are read from the tests folder beside this file's own tb
+    // folder, so that a patched copy of the sources in the build folder reads
+    // its own cases while the runs start from the project's root.
+    function automatic string case_folder();
+        string path;
+        int slashes;
+        path = `__FILE__;
+        slashes = 0;
+        for (int i = path.len() - 1; i >= 0; i--) begin
+            if (path[i] == "/")
+                slashes++;
+            if (slashes == 2)
+                return {path.substr(0, i), "tests/cases/"};
+        end
+        return "tests/cases/";
+    endfunction
+
     task automatic load_case();
         string base;
-        base = {"tests/cases/", test_name};
+        string folder;
+        folder = case_folder();
+        base = {folder, test_name};
         steps[0] = 64'hx;
         gain_init[0] = 32'hx;
         $readmemh({base, "_steps.hex"}, steps);
         $readmemh({base, "_pixels.hex"}, expected);
-        $readmemh("tests/cases/gains.hex", gain_init);
+        $readmemh({folder, "gains.hex"}, gain_init);
         if (test_name == "gain_access")
             $readmemh({base, "_alternate.hex"}, alternate);
         if (steps[0][63:56] !== OP_SEED || unknown(gain_init[0])) begin
-            fail("case files missing or unreadable");
+            fail($sformatf("case files missing or unreadable in %s", folder));
             finish_run();
         end
     endtask
@@ -538,7 +558,12 @@ module comber_dwu_tb;
     logic [31:0] xfer_expect [0:XFER_MAX-1];
     bit          xfer_check [0:XFER_MAX-1];
     int          xfer_resp [0:XFER_MAX-1];
+    bit          xfer_start [0:XFER_MAX-1];
+    bit          xfer_refuse [0:XFER_MAX-1];
+    logic [7:0]  xfer_trace [0:XFER_MAX-1];
+    int          xfer_cycles [0:XFER_MAX-1];
     int          xfer_count = 0;
+    int          start_core_cycle = 0;
     int          xfer_done_core_cycle = 0;
     int          ahb_gain_wait_max = 0;
 
@@ -614,9 +639,18 @@ module comber_dwu_tb;
                         xfer_resp[i] = RESP_RESET;
                     break;
                 end
+
+                // {hreadyout, hresp} of each data phase cycle, last four kept
+                if (data >= 0) begin
+                    xfer_trace[data] = {xfer_trace[data][5:0], seen_hreadyout, seen_hresp};
+                    xfer_cycles[data]++;
+                end
+
                 if (seen_hreadyout) begin
                     if (data >= 0) begin
                         xfer_resp[data] = seen_hresp ? RESP_ERROR : RESP_OKAY;
+                        if (xfer_start[data])
+                            start_core_cycle = seen_core_cycle;
                         xfer_rdata[data] = seen_hrdata;
                         xfer_time[data] = $realtime - 0.1;
                         if (xfer_address[data] >= GAIN_A && waits > ahb_gain_wait_max)
@@ -639,13 +673,20 @@ module comber_dwu_tb;
             xfer_done_core_cycle = seen_core_cycle;
 
             // Writes are mirrored for the address checks, reads marked check
-            // are compared.
+            // are compared. A START from the case file stages the images
+            // that the mirror holds at its place in the list.
             for (int i = 0; i < xfer_count; i++) begin
                 if (xfer_resp[i] == RESP_OKAY && xfer_write[i])
                     mirror[xfer_address[i] >> 2] = xfer_wdata[i];
+                if (xfer_start[i] && xfer_resp[i] == RESP_OKAY && xfer_wdata[i][0]) begin
+                    mirror_valid = 1'b1;
+                    stage_images();
+                end
                 if (!ahb_judge || xfer_resp[i] == RESP_RESET)
                     continue;
-                if (xfer_resp[i] != RESP_OKAY)
+                if (xfer_start[i])
+                    judge_start(i);
+                else if (xfer_resp[i] != RESP_OKAY)
                     fail($sformatf("AHB %s %h: ERROR response", xfer_write[i] ? "write" : "read",
                                    xfer_address[i]));
                 else if (!xfer_write[i] && xfer_check[i] && xfer_rdata[i] !== xfer_expect[i])
@@ -655,6 +696,24 @@ module comber_dwu_tb;
             -> ahb_done;
         end
     end
+
+    // A CTRL write takes one wait state, then ends OKAY, or with the two
+    // ERROR cycles when START is refused.
+    task automatic judge_start(input int i);
+        if (xfer_refuse[i]) begin
+            if (xfer_resp[i] != RESP_ERROR)
+                fail($sformatf("START %h with an empty camera image: OKAY, expected ERROR", xfer_wdata[i]));
+            else if (xfer_cycles[i] != 3 || xfer_trace[i][5:0] != 6'b00_01_11)
+                fail($sformatf("refused START: %0d cycles, {hreadyout, hresp} %b, expected 00 01 11",
+                               xfer_cycles[i], xfer_trace[i][5:0]));
+        end else begin
+            if (xfer_resp[i] != RESP_OKAY)
+                fail($sformatf("CTRL write %h with legal camera sizes: ERROR", xfer_wdata[i]));
+            else if (xfer_cycles[i] != 2 || xfer_trace[i][3:0] != 4'b00_10)
+                fail($sformatf("CTRL write: %0d cycles, {hreadyout, hresp} %b, expected 00 10",
+                               xfer_cycles[i], xfer_trace[i][3:0]));
+        end
+    endtask
 
     task automatic ahb_run(input bit now, input bit judge);
         ahb_now = now;
@@ -676,6 +735,10 @@ module comber_dwu_tb;
         xfer_expect[xfer_count] = data;
         xfer_check[xfer_count] = check;
         xfer_resp[xfer_count] = RESP_RESET;
+        xfer_start[xfer_count] = 1'b0;
+        xfer_refuse[xfer_count] = 1'b0;
+        xfer_trace[xfer_count] = 8'h00;
+        xfer_cycles[xfer_count] = 0;
         xfer_count++;
     endfunction
 
@@ -750,6 +813,11 @@ module comber_dwu_tb;
                         xfer_add(1'b1, entry[44:32], entry[31:0], 1'b0);
                     OP_CHECK:
                         xfer_add(1'b0, entry[44:32], entry[31:0], 1'b1);
+                    OP_START: begin
+                        xfer_add(1'b1, REG_CTRL, entry[31:0], 1'b0);
+                        xfer_start[xfer_count - 1] = 1'b1;
+                        xfer_refuse[xfer_count - 1] = entry[32];
+                    end
                     OP_SEED: begin
                         ahb_flush(1'b0);
                         wait_memory_idle_body();
@@ -1728,6 +1796,278 @@ module comber_dwu_tb;
     endtask
 
     // ========================================================================
+    // Run: size_check
+    // ========================================================================
+
+    // Reset section and reset kinds
+    localparam int RESET_SECTION = 'h100;
+    localparam int RESET_FABRIC  = 0;
+    localparam int RESET_CORE    = 1;
+    localparam int RESET_BOTH    = 2;
+
+    bit refusal_done = 1'b0;
+
+    // Nothing may follow a refused START: no burst, no pixel, no handshake,
+    // and irq holds its level (irq_level 0 or 1, -1 for either).
+    task automatic expect_no_start(input int cycles, input int irq_level);
+        logic [31:0] status;
+        int start;
+        int bursts;
+        start = core_cycle;
+        bursts = memory.bursts;
+        while (core_cycle - start < cycles) begin
+            @(posedge core_clk);
+            if (axi_arvalid)
+                fail("axi_arvalid after a refused START");
+            if (px_valid)
+                fail("pixel after a refused START");
+            if (irq_level >= 0 && irq !== irq_level[0])
+                fail($sformatf("irq %b after a refused START, expected %0d", irq, irq_level));
+        end
+        if (memory.bursts != bursts)
+            fail("burst after a refused START");
+        ahb_read(REG_STATUS, status);
+        if (status[3:0] != 4'b0000)
+            fail($sformatf("STATUS %h after a refused START", status));
+    endtask
+
+    task automatic test_size_check();
+        logic [31:0] status;
+        logic [31:0] events;
+        int start;
+        power_on();
+
+        // refused START while frame 0 runs
+        expect_block(OP_FRAME);
+        start_frame(0);
+        wait_pixels(16);
+        expect_block(OP_MARK);
+        ahb_read(REG_STATUS, status);
+        if (status[1:0] != 2'b01)
+            fail($sformatf("bench: STATUS %h before the refused START, frame 0 not running alone", status));
+        expect_block(OP_MARK);
+        ahb_read(REG_STATUS, status);
+        if (status[STATUS_START_PENDING])
+            fail("START_PENDING set by a refused START while a frame runs");
+        if (frame_checked != 0 || !status[STATUS_FRAME_BUSY])
+            fail("bench: frame 0 ended before the refused START");
+        wait_frame(0);
+        wait_memory_idle();
+        expect_no_start(400, -1);
+
+        // frame done left pending through the first two refusals
+        start = fab_cycle;
+        while (!irq && fab_cycle - start < 400)
+            @(posedge fab_clk);
+        if (!irq)
+            fail("no frame done interrupt");
+        frames_counted++;
+        ahb_check(REG_IRQ_STATUS, 32'h1);
+        ahb_check(REG_FRAME_COUNT, frames_counted);
+
+        // refused STARTs on an idle core, each size field empty alone
+        for (int number = 0; number < 4; number++) begin
+            if (number == 2) begin
+                ahb_write(REG_IRQ_STATUS, 32'h1);
+                repeat (2) @(posedge fab_clk);
+            end
+            events = number < 2 ? 32'h1 : 32'h0;
+            expect_block(OP_MARK);
+            expect_block(OP_MARK);
+            expect_no_start(400, events);
+            ahb_check(REG_IRQ_STATUS, events);
+            ahb_check(REG_IRQ_ENABLE, 32'h1);
+            ahb_check(REG_FRAME_COUNT, frames_counted);
+            ahb_check(REG_CTRL, 32'h0);
+            ahb_check(REG_ID, ID_VALUE);
+        end
+
+        // STARTs from the case file: one right after a refused one, the
+        // smallest images, the size sweep and a size write right before
+        // START for each field
+        forever begin
+            int op;
+            wait_idle();
+            run_block(op);
+            if (op == OP_MARK)
+                break;
+            if (op != OP_FRAME) begin
+                fail($sformatf("case file out of step: code %0d where a frame was expected", op));
+                finish_run();
+            end
+            run_case_frame();
+        end
+        if (steps[step_pointer - 1][31:0] != RESET_SECTION) begin
+            fail("case file out of step: reset section expected");
+            finish_run();
+        end
+
+        // resets during a refused START
+        for (int kind = RESET_FABRIC; kind <= RESET_BOTH; kind++)
+            for (int cycle = 1; cycle <= 3; cycle++)
+                refusal_reset(kind, cycle, kind * 3 + cycle - 1);
+        expect_block(OP_END);
+        wait_memory_idle();
+        expect_no_start(400, 0);
+    endtask
+
+    // Frame of the START taken in the last block
+    task automatic run_case_frame();
+        int frame;
+        frame = frames_scheduled - 1;
+        frame_start_cycle[frame] = start_core_cycle;
+        wait_frame(frame);
+        check_frame_done();
+    endtask
+
+    task automatic expect_mark(input int number);
+        int op;
+        run_block(op);
+        if (op != OP_MARK || steps[step_pointer - 1][31:0] != number) begin
+            fail($sformatf("case file out of step: code %0d where mark %0h was expected", op, number));
+            finish_run();
+        end
+    endtask
+
+    // ========================================================================
+    // Resets during a refused START
+    // ========================================================================
+
+    function automatic string response_name(input int resp);
+        if (resp == RESP_OKAY)
+            return "OKAY";
+        if (resp == RESP_ERROR)
+            return "ERROR";
+        return "cut by the reset";
+    endfunction
+
+    // The reset is asserted 0.4 ns into cycle 1 (the wait state), 2 or 3
+    // (the two ERROR cycles) of a START refused for an empty size, and held
+    // for the minimum length. A fabric reset cuts the response short, so
+    // the cycles seen before it must begin the refusal's 00 01 11.
+    task automatic refusal_reset(input int kind, input int cycle, input int number);
+        string       name;
+        bit          fabric;
+        bit          core;
+        logic [1:0]  response;
+        logic [31:0] status;
+        logic [31:0] rdata;
+        int          resp;
+        int          op;
+        int          bursts;
+        int          refusal_resp;
+        int          refusal_cycles;
+        logic [7:0]  refusal_trace;
+        int          first_cycles;
+        realtime     asserted;
+        fabric = kind != RESET_CORE;
+        core = kind != RESET_FABRIC;
+        if (kind == RESET_FABRIC)
+            name = "fabric";
+        else if (kind == RESET_CORE)
+            name = "core";
+        else
+            name = "fabric and core";
+        name = $sformatf("%s reset from cycle %0d of a refused START", name, cycle);
+
+        wait_idle();
+        expect_mark(RESET_SECTION + 'h10 + number);
+        bursts = memory.bursts;
+
+        refusal_done = 1'b0;
+        fork
+            begin
+                expect_mark(RESET_SECTION + 'h20 + number);
+                refusal_resp = xfer_resp[0];
+                refusal_cycles = xfer_cycles[0];
+                refusal_trace = xfer_trace[0];
+                refusal_done = 1'b1;
+            end
+            begin
+                @(posedge ahb_hsel);
+                repeat (cycle) @(posedge fab_clk);
+                #0.4;
+                response = cycle == 1 ? 2'b00 : cycle == 2 ? 2'b01 : 2'b11;
+                if ({ahb_hreadyout, ahb_hresp} !== response)
+                    fail($sformatf("%s: {hreadyout, hresp} %b%b at the reset, expected %b", name,
+                                   ahb_hreadyout, ahb_hresp, response));
+                if (fabric)
+                    fab_rst_n = 1'b0;
+                if (core)
+                    core_rst_n = 1'b0;
+                asserted = $realtime;
+                if (fabric) begin
+                    after_fab_reset();
+                    for (int count = 1; count <= 16; count++) begin
+                        fab_edge();
+                        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+                            fail($sformatf("%s: hreadyout %b hresp %b after fab_clk edge %0d of the reset",
+                                           name, ahb_hreadyout, ahb_hresp, count));
+                    end
+                end else begin
+                    repeat (3) @(posedge fab_clk);
+                    wait (refusal_done);
+                    ahb_read(REG_STATUS, status);
+                    if (!status[STATUS_CORE_IN_RESET] || status[STATUS_START_PENDING])
+                        fail($sformatf("%s: STATUS %h during the reset", name, status));
+                end
+                wait (refusal_done);
+                if ($realtime < asserted + RESET_NS)
+                    #(asserted + RESET_NS - $realtime);
+                fab_rst_n = 1'b1;
+                core_rst_n = 1'b1;
+            end
+        join
+
+        // response cut by a fabric reset
+        if (fabric && (refusal_resp != RESP_RESET || refusal_cycles != cycle - 1
+                       || (cycle == 2 && refusal_trace[1:0] != 2'b00)
+                       || (cycle == 3 && refusal_trace[3:0] != 4'b00_01)))
+            fail($sformatf("%s: START %s after %0d cycles of {hreadyout, hresp} %b, expected %0d cycles of 00 01 11",
+                           name, response_name(refusal_resp), refusal_cycles, refusal_trace[3:0], cycle - 1));
+
+        // first transfer, in the first cycle after the reset
+        if (fabric) begin
+            ahb_raw(1'b1, REG_IRQ_ENABLE, 32'h1, 3'd2, 1'b1, rdata, resp);
+            if (resp != RESP_OKAY || xfer_cycles[0] != 3 || xfer_trace[0][5:0] != 6'b00_00_10)
+                fail($sformatf("%s: first transfer %s after %0d cycles of {hreadyout, hresp} %b, expected OKAY after 2 wait states",
+                               name, response_name(resp), xfer_cycles[0], xfer_trace[0][5:0]));
+            first_cycles = xfer_cycles[0];
+            ahb_check(REG_IRQ_ENABLE, 32'h1);
+        end else begin
+            ahb_raw(1'b0, REG_STATUS, 32'h0, 3'd2, 1'b1, status, resp);
+            first_cycles = xfer_cycles[0];
+            if (resp != RESP_OKAY || xfer_cycles[0] != 1)
+                fail($sformatf("%s: first transfer %s after %0d cycles, expected OKAY at once", name,
+                               response_name(resp), xfer_cycles[0]));
+            else if (status[STATUS_START_PENDING] || status[STATUS_FRAME_BUSY])
+                fail($sformatf("%s: STATUS %h in the first transfer", name, status));
+        end
+        if (core)
+            wait_core_ready();
+
+        // nothing staged or started, registers as the case file gives them
+        expect_no_start(400, 0);
+        if (memory.bursts != bursts)
+            fail($sformatf("%s: %0d bursts", name, memory.bursts - bursts));
+        ahb_check(REG_IRQ_STATUS, 32'h0);
+        ahb_check(REG_FRAME_COUNT, frames_counted);
+        ahb_check(REG_CTRL, 32'h0);
+        expect_mark(RESET_SECTION + 'h30 + number);
+        $display("%s: START %s after %0d cycles, first transfer after the reset %0d cycles",
+                 name, response_name(refusal_resp), refusal_cycles, first_cycles);
+
+        // a legal START runs its frame
+        wait_idle();
+        run_block(op);
+        if (op != OP_FRAME) begin
+            fail($sformatf("case file out of step: code %0d where a frame was expected", op));
+            finish_run();
+        end
+        run_case_frame();
+    endtask
+
+    // ========================================================================
     // Run selection and watchdog
     // ========================================================================
 
@@ -1835,6 +2175,14 @@ module comber_dwu_tb;
         @(posedge test_go);
         if (test_name == "gain_corner") begin
             test_gain_corner();
+            end_of_run();
+        end
+    end
+
+    initial begin
+        @(posedge test_go);
+        if (test_name == "size_check") begin
+            test_size_check();
             end_of_run();
         end
     end

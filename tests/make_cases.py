@@ -30,6 +30,7 @@ OP_FRAME = 0x04
 OP_LATENCY = 0x05
 OP_MARK = 0x06
 OP_COUNT = 0x07
+OP_START = 0x08
 
 COUNT_SAMPLES = 1
 COUNT_PROBES = 2
@@ -40,6 +41,7 @@ COUNT_SPAN = 4
 # Registers
 # ----------------------------------------------------------------------------
 
+REG_STATUS = 0x008
 REG_MODE = 0x020
 REG_WIN_ORIGIN = 0x024
 REG_WIN_SIZE = 0x028
@@ -106,6 +108,24 @@ def window_of(regs):
 
 def frame_registers(regs):
     return sorted(address for address in regs if 0x020 <= address < 0x280)
+
+
+# Bits that each register reads back, the rest reading as zero
+READ_MASKS = {REG_MODE: 0x7, REG_WIN_ORIGIN: 0x0FFF1FFF, REG_WIN_SIZE: 0x1FFF3FFF,
+              REG_SEAM_COLS: 0x1FFF1FFF, REG_EXP_STEP: 0x3FF}
+CAMERA_MASKS = {0x00: 0xFFFFFFC0, 0x04: 0xFF, 0x08: 0xFFC0, 0x0C: 0x0FFF0FFF, 0x10: 0xFFFFFFFF,
+                0x14: 0xFFFFFFFF}
+
+
+def read_back(address, value):
+    if address in READ_MASKS:
+        return value & READ_MASKS[address]
+    if address >= REG_EXP_CELL:
+        return value & 0xFF
+    offset = (address - camera_block(0)) % 0x80
+    if offset in CAMERA_MASKS:
+        return value & CAMERA_MASKS[offset]
+    return value & (0x3FFFF if offset < 0x50 else 0xFFFFFF)
 
 
 def reset_values():
@@ -262,6 +282,8 @@ class Case:
         self.gains = initial_gains()
         self.seed = seed
         self.frames = []
+        self.live = reset_values()
+        self.staged = None
         self.step(OP_SEED, 0, seed)
 
     def step(self, op, address, data):
@@ -269,6 +291,8 @@ class Case:
 
     def write(self, address, data):
         self.step(OP_WRITE, address, data)
+        if address in self.live:
+            self.live[address] = data & 0xFFFFFFFF
         for cam in (0, 1):
             if GAIN_BASE[cam] <= address < GAIN_BASE[cam] + 0x400:
                 self.gains[cam][(address - GAIN_BASE[cam]) >> 2] = data & 0x3FFFFFFF
@@ -295,9 +319,32 @@ class Case:
     def resident(self, regs):
         self.step(OP_COUNT, COUNT_SPAN, pixel_span(regs))
 
-    def frame(self, regs, alternate_gains=None):
+    def write_registers(self, regs):
         for address in frame_registers(regs):
             self.write(address, regs[address])
+
+    def check_registers(self):
+        for address in sorted(self.live):
+            self.check(address, read_back(address, self.live[address]))
+
+    # The model decides the response from the live registers, which include
+    # a write in the transfer just before.
+    def start(self, value=1):
+        refused = bool(value & 1) and frame.start_refused(self.live)
+        self.step(OP_START, int(refused), value)
+        if value & 1 and not refused:
+            self.staged = dict(self.live)
+        return refused
+
+    # Frame of the last START taken, from its staging copy
+    def started_frame(self):
+        return self.expect(self.staged)
+
+    def frame(self, regs, alternate_gains=None):
+        self.write_registers(regs)
+        return self.expect(regs, alternate_gains)
+
+    def expect(self, regs, alternate_gains=None):
         pixels, gains_after = frame.render(regs, self.gains, self.seed)
         if alternate_gains is not None:
             alternate, _ = frame.render(regs, alternate_gains, self.seed)
@@ -641,6 +688,141 @@ def case_gain_corner():
     return case
 
 
+def size_word(width, height):
+    return width | (height << 16)
+
+
+def small_camera(regs, cam, width, height, centre_x, centre_y, pitch, k1):
+    """One camera with a few pixels a side, and a lens that keeps the seam
+    band's samples inside them."""
+    block = camera_block(cam)
+    regs[block + 0x08] = pitch
+    set_size(regs, cam, width, height)
+    regs[block + 0x10] = round(centre_x * 16) | (round(centre_y * 16) << 16)
+    set_gain_scale(regs, cam, (15 << 16) // max(width - 1, 1) if width > 1 else 0,
+                   (15 << 16) // max(height - 1, 1) if height > 1 else 0)
+    regs[block + 0x50] = round(k1 * 4096)
+
+
+# Size register, empty and legal values of one field
+SIZE_FIELDS = [(camera_block(0) + 0x0C, (0, 2880), (1, 2880)),
+               (camera_block(0) + 0x0C, (2880, 0), (2880, 1)),
+               (camera_block(1) + 0x0C, (0, 2880), (1, 2880)),
+               (camera_block(1) + 0x0C, (2880, 0), (2880, 1))]
+
+RESET_SECTION = 0x100
+RESET_KINDS = ("fabric", "core", "both")
+
+
+def case_size_check():
+    case = Case("size_check", 0x5EED000C)
+    size_a = camera_block(0) + 0x0C
+    size_b = camera_block(1) + 0x0C
+    regs = base_regs()
+    set_window(regs, 5504, 1912, 64, 8)
+
+    # Frame 0 runs while a START with an empty camera B is refused
+    case.frame(regs)
+    case.write(size_b, size_word(2880, 0))
+    case.mark(1)
+    assert case.start()
+    case.mark(2)
+
+    # Each size field empty alone, with other registers changed
+    empty = [(size_word(0, 2880), size_word(2880, 2880)), (size_word(4095, 0), size_word(1, 1)),
+             (size_word(2880, 2880), size_word(0, 1)), (size_word(1, 4095), size_word(2880, 0))]
+    for number, (camera_a, camera_b) in enumerate(empty):
+        case.write(size_a, camera_a)
+        case.write(size_b, camera_b)
+        case.write(REG_WIN_ORIGIN, (1904 + 8 * number) << 16 | (3840 + 64 * number))
+        case.write(camera_block(number % 2) + 0x10, 0x5A00_59F0 + number)
+        case.mark(3 + 2 * number)
+        assert not case.start(0)
+        assert case.start()
+        case.check(REG_STATUS, 0)
+        case.check_registers()
+        case.mark(4 + 2 * number)
+
+    # Camera A at 1 x 1. A START right behind a zero size write is refused,
+    # and the START right behind the 1 x 1 size write runs. An empty camera B
+    # written after that START leaves its frame alone.
+    first = base_regs()
+    set_window(first, 5504, 1912, 64, 8)
+    case.write_registers(first)
+    case.write(size_a, size_word(0, 2880))
+    assert case.start()
+    case.write(size_a, size_word(1, 1))
+    assert not case.start()
+    case.write(size_b, size_word(0, 2880))
+    case.started_frame()
+
+    # Both cameras at 1 x 1
+    both = dict(first)
+    set_size(both, 0, 1, 1)
+    set_size(both, 1, 1, 1)
+    case.write_registers(both)
+    assert not case.start()
+    case.started_frame()
+
+    # A column of one pixel in camera A and a row of one pixel in camera B,
+    # on the narrowest pitch that holds each
+    lines = base_regs()
+    set_window(lines, 5504, 1912, 64, 8)
+    small_camera(lines, 0, 1, 40, 0.0, 20.3, 64, 375.0)
+    small_camera(lines, 1, 200, 1, 700.0, 0.0, 832, 375.0)
+    case.write_registers(lines)
+    assert not case.start()
+    pixels = case.started_frame()
+    assert len(set(pixels)) > len(pixels) // 4, "too few distinct pixels"
+
+    # Each size field at every power of two from 2 to 2048, so that a zero
+    # test which misses one bit refuses a legal START
+    sweep = base_regs()
+    set_window(sweep, 5520, 1912, 16, 8)
+    case.write_registers(sweep)
+    for bit in range(1, 12):
+        case.write(size_a, size_word(1 << bit, 1 << (12 - bit)))
+        case.write(size_b, size_word(1 << (12 - bit), 1 << bit))
+        assert not case.start()
+        case.started_frame()
+
+    # Each size field written in the transfer just before START. The START
+    # behind a zero is refused, and the START behind a legal value runs on
+    # that value, which changes the frame.
+    edge = base_regs()
+    set_window(edge, 5536, 1912, 16, 8)
+    for address, empty, legal in SIZE_FIELDS:
+        case.write_registers(edge)
+        case.write(address, size_word(*empty))
+        assert case.start()
+        case.write(address, size_word(*legal))
+        assert not case.start()
+        pixels = case.started_frame()
+        before = dict(case.staged)
+        before[address] = size_word(2880, 2880)
+        assert frame.render(before, case.gains, case.seed)[0] != pixels, "size change not seen in the frame"
+
+    # A reset of the fabric, the core or both during a refused START, from
+    # its wait state or either ERROR cycle. A legal START follows each.
+    case.mark(RESET_SECTION)
+    for number in range(len(RESET_KINDS) * 3):
+        address, empty, _legal = SIZE_FIELDS[number % 4]
+        case.write(address, size_word(*empty))
+        case.mark(RESET_SECTION + 0x10 + number)
+        assert case.start()
+        case.mark(RESET_SECTION + 0x20 + number)
+        if RESET_KINDS[number // 3] != "core":
+            case.live = reset_values()
+        case.check_registers()
+        case.mark(RESET_SECTION + 0x30 + number)
+        legal = base_regs()
+        set_window(legal, 5536 + 16 * (number % 4), 1912, 16, 8)
+        case.write_registers(legal)
+        assert not case.start()
+        case.started_frame()
+    return case
+
+
 RUNS = [
     case_workload,
     case_backpressure,
@@ -653,6 +835,7 @@ RUNS = [
     case_pending_hit,
     case_new_image,
     case_gain_corner,
+    case_size_check,
 ]
 
 
