@@ -200,9 +200,11 @@ module dwu_cfg_cdc (
             exposure_running <= !exposure_idle;
     end
 
-    status_one_change: assert property (@(posedge core_clk) disable iff (!core_rst_n)
-        $countones({start_ack, frame_running, exposure_running}
-                   ^ $past({start_ack, frame_running, exposure_running})) <= 1);
+    // No edge outside reset changes two crossing levels
+    always @(posedge core_clk)
+        if (core_rst_n && $past(core_rst_n))
+            status_one_change: assert ($countones({start_ack, frame_running, exposure_running}
+                                                  ^ $past({start_ack, frame_running, exposure_running})) <= 1);
 
     dwu_sync_cell u_frame_busy_sync (
         .clk (fab_clk),
