@@ -442,7 +442,9 @@ for at least 40 ns and releases them. While ``core_rst_n`` is low,
 falls, with or without a clock, and AHB accesses that need the core end with
 an ERROR response. After a reset of ``core_rst_n`` alone, software reads
 ``STATUS.CORE_IN_RESET`` low before it writes ``START`` again, since a frame
-in progress is abandoned and raises no interrupt. After ``fab_rst_n`` alone,
+in progress is abandoned and raises no interrupt. A frame whose last pixel
+was accepted before the reset, and an AXI error beat taken before it, are
+still reported. After ``fab_rst_n`` alone,
 the registers hold their reset values and software programs the block again.
 A frame in progress then finishes, but its interrupt is lost if it ends
 during the reset.

@@ -10,7 +10,9 @@ reads source tiles over a 128-bit AXI4 read master on ``core_clk`` and writes
 output pixels on a 32-bit valid/ready stream on ``core_clk``. A level
 interrupt on ``fab_clk`` reports the end of each frame and AXI read errors.
 The two clocks are asynchronous. Every transfer between them is made inside
-the block, so each port is timed against its own clock only.
+the block, so each port is timed against its own clock only. Cycle counts
+between the domains hold at the rated clocks, core_clk 909 ps and fab_clk
+2.5 ns.
 
 Software programs the frame registers, writes ``CTRL.START`` and waits for
 the frame done interrupt. START copies the frame registers into a staging set
@@ -246,7 +248,8 @@ with ``ahb_hreadyout`` low.
      - 1
      - OKAY, or ERROR after the wait state when START is refused
    * - read or write of a gain grid word
-     - 6 to 7, plus the gain macro wait of section 9.1
+     - 6 to 7, or 7 to 9 when its address phase ends another gain access,
+       plus the gain macro wait of section 9.1
      - OKAY, or ERROR while the core is in reset
    * - illegal transfer (section 3.2)
      - none before the ERROR
@@ -257,7 +260,7 @@ An ERROR response takes two cycles, with ``ahb_hresp`` high in both and
 with ``ahb_hreadyout`` low and ``ahb_hresp`` low, then the two ERROR cycles.
 A transfer that ends with ERROR changes no register, staging word or gain
 word. ``ahb_hrdata`` is valid only in the last cycle of a read data phase. At
-other times it shows the register last addressed.
+other times its value is not defined.
 
 Back-to-back transfers follow the usual AHB pipeline: a register write takes
 effect at the end of its data phase, and a read in the next data phase
@@ -291,8 +294,9 @@ two-flop reset synchronizer. A transfer whose address phase is sampled on the
 first fab_clk edge with ``fab_rst_n`` high is therefore taken. Its data phase
 is held with ``ahb_hreadyout`` low until the register file has left reset,
 which adds 2 wait states to a register transfer sampled on that first edge
-and 1 to one sampled on the second. The transfer then completes as in the
-table of section 3.1.
+and 1 to one sampled on the second. A CTRL write sampled on those edges takes
+2 or 1 wait states in all, and a gain grid access 7 to 8 or 6 to 7, plus the
+gain macro wait. The transfer then completes as in the table of section 3.1.
 
 While ``fab_rst_n`` is low, no transfer is taken, ``ahb_hreadyout`` is high
 and ``ahb_hresp`` is low from the first fab_clk edge of the reset.
@@ -418,8 +422,11 @@ table.
        effect.
    * - ``STATUS``
      - 0
-     - ``FRAME_BUSY``: a frame runs in the core, from its start until its last
-       pixel has been accepted at the stream port.
+     - ``FRAME_BUSY``: a frame runs in the core, from its start until one
+       core_clk cycle after its last pixel has been accepted at the stream
+       port. In a frame with ``MODE.EXPOSURE_EN``, ``EXPOSURE_BUSY`` is set
+       before ``FRAME_BUSY`` clears, so the two never read clear together
+       from the start of the frame to the end of its rewrite.
    * -
      - 1
      - ``START_PENDING``: a START has been taken and its handshake with the
@@ -647,8 +654,10 @@ A START refused with ERROR (section 3.2) changes nothing. Software polls
 
 A frame ends when its last pixel (``px_eof``) is accepted at the stream port.
 The core then clears ``FRAME_BUSY``, and the event crosses to fab_clk, where it
-sets ``IRQ_STATUS.FRAME_DONE`` and increments ``FRAME_COUNT`` about 8 ns
-later. ``AXI_ERROR`` events cross in the same way. Events closer together than
+sets ``IRQ_STATUS.FRAME_DONE`` and increments ``FRAME_COUNT`` 8.4 to 10.9 ns
+after the handshake of that pixel. ``AXI_ERROR`` events cross in the same
+way and set ``IRQ_STATUS.AXI_ERROR`` 9.3 to 11.8 ns after the beat is taken.
+An event raised before a core reset is still delivered (section 8.1). Events closer together than
 one crossing handshake (about 10 ns) are merged into one. The exposure
 rewrite, when enabled, starts after the frame's last pixel has been accepted
 and sets ``EXPOSURE_BUSY`` until it ends.
@@ -699,8 +708,10 @@ table.
        without a clock, and stay low until two core_clk edges after the pin
        rises. Outstanding bursts are forgotten. A running frame is abandoned
        without a frame done, and a running exposure rewrite stops.
-     - Registers, the staging set and ``IRQ_STATUS`` keep their values.
-       ``CORE_IN_RESET`` is set within 3 fab_clk cycles. A pending START is
+     - Registers, the staging set and ``IRQ_STATUS`` keep their values. A
+       frame done or AXI error raised before the pin fell still sets
+       ``IRQ_STATUS`` and ``FRAME_COUNT``. ``CORE_IN_RESET`` is set within
+       3 fab_clk cycles. A pending START is
        withdrawn (``START_PENDING`` clears) and is never served. Gain grid
        accesses and START end with ERROR.
    * - ``fab_rst_n``

@@ -282,4 +282,5 @@ rounding of the output to 1/32 pixel.
      - 0.083
 
 About two thirds of the full-frame figure comes from the 64-entry sine table,
-whose linear interpolation leaves up to 4e-5 per value.
+whose linear interpolation leaves up to 6.7e-5 per value (4.3e-5 in
+segments 0 to 60).

@@ -147,7 +147,10 @@ reset of the other through a two-flop synchronizer (``dwu_sync_cell``), and
 while it sees that reset it holds its own half of each handshake idle. The
 fabric side withdraws a pending START and fails a gain access. The core side
 drops a START that it has not yet loaded and raises no event toward the
-fabric.
+fabric. The core side of the two event handshakes is the exception to a core
+reset. It is cleared only while the core sees the fabric reset, so a frame
+done or AXI error raised before a core reset reaches the fabric during that
+reset, and its handshake returns to idle on its own.
 
 Each reset must be held low for at least 16 fab_clk cycles (40 ns), with both
 clocks running, whether it is asserted alone or with the other. The length
@@ -181,7 +184,7 @@ nearly three times that. The synchronizers themselves have no reset. They are
 clocked throughout the reset and settle to the idle value of their input long
 before it ends. The core side of a gain access that has already reached the
 gain arbiter is the one exception. It finishes its macro access after a
-fabric reset, which can take up to one exposure rewrite (about 50 core_clk
+fabric reset, which can take up to one exposure rewrite (80 core_clk
 cycles), and is never acknowledged. A request made after the reset waits for
 it and is then served normally. The reset therefore need not cover it.
 
@@ -584,10 +587,15 @@ following table. All of them are in ``dwu_cfg_cdc`` and ``dwu_cfg_event``.
        acknowledge is up
    * - Frame done, AXI error
      - core to fab
-     - event on a four-phase handshake, events within one handshake merged
+     - event on a four-phase handshake, events within one handshake merged,
+       core side kept through a core reset
    * - ``FRAME_BUSY``, ``EXPOSURE_BUSY``
      - core to fab
-     - level through a two-flop synchronizer
+     - level through a two-flop synchronizer each. Outside reset no
+       core_clk edge changes more than one of these two levels and the START
+       acknowledge, so the fabric never reads a combination that the core did
+       not hold. ``FRAME_BUSY`` rises one cycle ahead of the acknowledge and
+       clears one cycle after ``EXPOSURE_BUSY`` is set.
    * - Synchronized reset of each side
      - both
      - level through a two-flop synchronizer
