@@ -67,7 +67,8 @@ The memory model serves the AXI4 read port as listed in the following table.
    * - ``axi_arready``
      - high, or low at random in a given share of cycles in some runs
    * - ``axi_rresp``
-     - OKAY, except one SLVERR beat in the ``gain_corner`` run
+     - OKAY, except one SLVERR beat in the first frame of the ``gain_corner``
+       run and one SLVERR or DECERR beat in 25 frames of its core reset sweep
    * - Reset
      - ``core_rst_n`` is the port's ARESETn, so outstanding bursts are
        forgotten and ``axi_rvalid`` falls at once
@@ -252,6 +253,11 @@ they cover. The findings are numbered as in the Comber-DWU Design Review.
        rises, and ``STATUS`` read in every fab_clk cycle. ``CORE_IN_RESET``
        must read as set up to the second fab_clk edge after the second
        core_clk edge, where the core leaves reset, and as clear after it.
+       Then 27 frames of 16 x 8 pixels with a memory latency of 4 cycles,
+       each followed by a core reset 0.1 to 15.1 ns after the edge that
+       takes its last pixel (0.2 ns steps up to 3.9 ns, then 1.6 ns steps).
+       After each reset ``FRAME_COUNT`` must have grown by exactly one and
+       ``IRQ_STATUS`` must read 0x1.
      - R5
    * - ``fab_reset``
      - A fabric reset in mid-frame while a gain read waits on the core. The
@@ -315,16 +321,20 @@ they cover. The findings are numbered as in the Comber-DWU Design Review.
      - A window whose block straddles a gain grid cell corner, and a seam
        band window straddling a cell edge in camera B with random
        ``px_ready``. One SLVERR beat sets ``IRQ_STATUS.AXI_ERROR`` and
-       leaves the pixels exact.
+       leaves the pixels exact. Then 27 frames of 32 x 16 pixels, each
+       abandoned by a core reset after one of its beats 5 to 12. In 25 of
+       them that beat is SLVERR or DECERR, the reset falls 0.1 to 9.9 ns
+       after it (0.2 ns steps up to 3.9 ns, then 1.2 ns steps), and
+       ``IRQ_STATUS`` must read 0x2. In the last two the beat is OKAY and
+       ``IRQ_STATUS`` must read 0. ``FRAME_COUNT`` must not change.
      - R3, S3
 
 Finding R9 concerns ``LANES`` = 2, which is not built, and R7, R11 and R12
 are covered by flow runs.
 
-ECO 1 adds one run to the patched bench, which ``eco/eco1.patch`` makes from
-this one. Its checks are listed in the Comber-DWU ECO 1 document, section 2,
-and the review findings that it covers are E2 to E7 and M3 of the Design
-Review, section 2.
+The size check of ECO 1 has a run of its own. Its checks are also listed
+in the Comber-DWU ECO 1 document, section 2, and the review findings that it
+covers are E2 to E7 and M3 of the Design Review, section 2.
 
 .. list-table::
    :header-rows: 1
@@ -428,10 +438,18 @@ The testbench is built and run from the project's root as follows.
 
 The run names are ``workload``, ``backpressure``, ``core_reset``,
 ``fab_reset``, ``both_resets``, ``start_rewrite``, ``gain_access``,
-``refill``, ``pending_hit``, ``new_image`` and ``gain_corner``. The
-``both_resets`` run is given ``+verilator+rand+reset+2 +verilator+seed+7`` so
-that its first reset starts from a random state. All eleven runs take about
-7 s together on RTL, and the build about 50 s.
+``refill``, ``pending_hit``, ``new_image``, ``gain_corner`` and
+``size_check``. The ``both_resets`` run is given
+``+verilator+rand+reset+2 +verilator+seed+7`` so that its first reset starts
+from a random state. All twelve runs take about 9 s together on RTL, and the
+build about 50 s.
+
+The assertion ``status_one_change`` in ``dwu_cfg_cdc`` holds in every run.
+It fails when a core_clk edge outside reset changes more than one of
+``start_ack``, ``frame_running`` and ``exposure_running``, the core levels
+that cross to ``STATUS`` and ``START_PENDING``. The bench cannot see that
+fault at the ports, since both synchronizers sample on the same fab_clk edge
+in simulation.
 
 The same testbench runs in Icarus Verilog, where the unknown-value check of
 section 1.4 takes effect. The ``new_image`` run takes about 21 minutes there,
@@ -444,9 +462,8 @@ most of it in the carry-save multipliers of the mapping lane:
    vvp -n comber_dwu_tb.vvp +test=new_image
 
 The project's own checks beside the sign-off command are listed in the
-following table. ``make signoff`` runs all of them on release 1.0's and on
-ECO 1's final database, beside the flow's later stages and the sign-off
-command, and each one fails on a missing input file or a run that does not
+following table. ``make signoff`` runs all of them on the final database,
+beside the sign-off command, and each one fails on a missing input file or a run that does not
 reach its end.
 
 .. list-table::
@@ -521,12 +538,9 @@ rather than proved to occur:
   because a frame starts only after the fills have drained. The fill unit
   never picks from an empty prefetch order, because every prefetch fill
   with rows left has an entry in it.
-* A camera image of width or height zero runs no frame in release 1.0's
-  bench. The clamp range of the Specification, section 5, is then empty,
-  and the model reads a pixel outside the image. From release 1.1 such a
-  START is refused, and the patched bench checks the refusal
-  (``size_check``). Bit-exact frames at 1 x 17, 17 x 1 and 2 x 2 are not
-  run.
+* A START with a camera width or height of zero is refused, and
+  ``size_check`` checks the refusal. Bit-exact frames at 1 x 17, 17 x 1 and
+  2 x 2 are not run.
 * ``tests/read_bounds.py`` runs the reference model over 35 settings of the
   camera, window and seam registers and reports how far the sampled pixels
   and the fill bursts reach against each camera's image and frame buffer.

@@ -1326,6 +1326,7 @@ module comber_dwu_tb;
         wait_frame(3);
         check_frame_done();
         core_release_timing();
+        frame_done_sweep();
         run_remaining();
     endtask
 
@@ -1371,6 +1372,187 @@ module comber_dwu_tb;
         if (xfer_time[0] > last_set - 1.5 || xfer_time[9] < last_set + 1.5)
             fail("bench: STATUS reads do not cover the release");
         xfer_count = 0;
+    endtask
+
+    // ========================================================================
+    // Core reset sweeps
+    // ========================================================================
+
+    localparam int SEEN_EOF        = 0;
+    localparam int SEEN_ERROR_BEAT = 1;
+    localparam int SEEN_BEATS      = 2;
+
+    // The watch fires port_seen from the core_clk edge of the handshake
+    // itself, so that a reset can follow that edge by less than a cycle.
+    event    port_seen;
+    bit      watch_armed = 1'b0;
+    bit      watch_hit;
+    bit      watch_timeout;
+    int      watch_kind;
+    int      watch_beats;
+    int      watch_deadline;
+    realtime watch_time;
+
+    always @(posedge core_clk) begin
+        if (watch_armed && core_rst_n) begin
+            if (axi_rvalid && axi_rready)
+                watch_beats--;
+            case (watch_kind)
+                SEEN_EOF:        watch_hit = px_valid && px_ready && px_eof;
+                SEEN_ERROR_BEAT: watch_hit = axi_rvalid && axi_rready && axi_rresp != 2'b00;
+                default:         watch_hit = watch_beats == 0;
+            endcase
+            watch_timeout = !watch_hit && core_cycle >= watch_deadline;
+            if (watch_hit || watch_timeout) begin
+                watch_armed = 1'b0;
+                watch_time = $realtime;
+                -> port_seen;
+            end
+        end
+    end
+
+    task automatic watch_arm(input int kind, input int beats);
+        watch_kind = kind;
+        watch_beats = beats;
+        watch_deadline = core_cycle + 20000;
+        watch_timeout = 1'b0;
+        watch_armed = 1'b1;
+    endtask
+
+    task automatic watch_wait(input string what);
+        if (watch_armed)
+            @(port_seen);
+        if (watch_timeout) begin
+            fail($sformatf("no %s within 20000 core_clk cycles", what));
+            finish_run();
+        end
+    endtask
+
+    // Reset delay after the watched edge, in 0.2 ns steps up to 3.9 ns,
+    // where the event is still in the core's flops, then coarser
+    function automatic realtime sweep_delay(input int point, input realtime step);
+        if (point < 20)
+            return 0.1 + 0.2 * point;
+        return 3.9 + step * (point - 19);
+    endfunction
+
+    // Core reset of the minimum length, then 10 fab_clk cycles after
+    // CORE_IN_RESET clears
+    task automatic core_reset_after(input realtime delay);
+        #(watch_time + delay - $realtime);
+        core_rst_n = 1'b0;
+        core_reset_time = $realtime;
+        if (frame_checked < frames_scheduled)
+            abandon_frame();
+        while ($realtime < core_reset_time + RESET_NS)
+            @(negedge fab_clk);
+        core_rst_n = 1'b1;
+        wait_core_ready();
+        repeat (10) @(posedge fab_clk);
+    endtask
+
+    // A frame whose last pixel is taken before the pin falls is counted
+    // once, for resets from 0.1 ns to 17 core_clk cycles after that edge.
+    // Each START is held back by 0 to 3 fab_clk cycles, which moves the
+    // frame's core_clk edges against fab_clk by 227 ps a cycle.
+    localparam int FRAME_DONE_POINTS = 27;
+
+    task automatic frame_done_sweep();
+        logic [31:0] events;
+        logic [31:0] count;
+        realtime     delay;
+        realtime     fab_phase;
+        int          frame;
+        int          lost;
+        lost = 0;
+        for (int point = 0; point < FRAME_DONE_POINTS; point++) begin
+            delay = sweep_delay(point, 1.6);
+            wait_idle();
+            expect_block(OP_FRAME);
+            frame = frames_scheduled - 1;
+            watch_arm(SEEN_EOF, 0);
+            repeat (point % 4) @(posedge fab_clk);
+            start_frame(frame);
+            watch_wait("last pixel");
+            fab_phase = next_fab_edge(watch_time) - watch_time;
+            core_reset_after(delay);
+            if (frame_checked != frame + 1)
+                fail($sformatf("bench: frame %0d not complete at its last pixel", frame));
+            ahb_read(REG_FRAME_COUNT, count);
+            ahb_read(REG_IRQ_STATUS, events);
+            if (count != frames_counted + 1 || events != 32'h1) begin
+                lost++;
+                fail($sformatf("core reset %0.1f ns after the last pixel (fab_clk edge %0.3f ns after it): FRAME_COUNT %0d, expected %0d, IRQ_STATUS %h, expected 1",
+                               delay, fab_phase, count, frames_counted + 1, events));
+            end
+            frames_counted = count;
+            ahb_write(REG_IRQ_STATUS, 32'h3);
+        end
+        $display("frame done sweep: %0d of %0d core resets from 0.1 to %0.1f ns after the last pixel lost the frame done",
+                 lost, FRAME_DONE_POINTS, delay);
+    endtask
+
+    // An error beat taken before the pin falls sets AXI_ERROR, for resets
+    // from 0.1 ns to 11 core_clk cycles after that edge. The error is beat
+    // 5 to 12 of the frame, so it takes every place in a burst. The last
+    // two points reset after an OKAY beat and must raise no event.
+    localparam int AXI_ERROR_POINTS   = 27;
+    localparam int AXI_ERROR_CONTROLS = 2;
+
+    task automatic axi_error_sweep();
+        logic [31:0] events;
+        logic [31:0] count;
+        logic [31:0] expect_events;
+        realtime     delay;
+        realtime     last_delay;
+        realtime     fab_phase;
+        bit          control;
+        int          frame;
+        int          beat;
+        int          lost;
+        int          invented;
+        lost = 0;
+        invented = 0;
+        for (int point = 0; point < AXI_ERROR_POINTS; point++) begin
+            control = point >= AXI_ERROR_POINTS - AXI_ERROR_CONTROLS;
+            beat = 5 + point % 8;
+            if (control) begin
+                delay = sweep_delay((point - AXI_ERROR_POINTS + AXI_ERROR_CONTROLS) * 8, 0.0);
+            end else begin
+                delay = sweep_delay(point, 1.2);
+                last_delay = delay;
+            end
+            wait_idle();
+            ahb_write(REG_IRQ_STATUS, 32'h3);
+            expect_block(OP_FRAME);
+            frame = frames_scheduled - 1;
+            memory.error_resp = point % 2 == 0 ? 2'b10 : 2'b11;
+            memory.error_beat = control ? 0 : beat;
+            watch_arm(control ? SEEN_BEATS : SEEN_ERROR_BEAT, beat);
+            repeat (point / 4 % 4) @(posedge fab_clk);
+            start_frame(frame);
+            watch_wait(control ? "beat" : "error beat");
+            fab_phase = next_fab_edge(watch_time) - watch_time;
+            core_reset_after(delay);
+            if (frame_checked != frame + 1)
+                fail($sformatf("bench: frame %0d not abandoned", frame));
+            ahb_read(REG_IRQ_STATUS, events);
+            ahb_read(REG_FRAME_COUNT, count);
+            expect_events = control ? 32'h0 : 32'h2;
+            if (events != expect_events || count != frames_counted) begin
+                if (control)
+                    invented++;
+                else
+                    lost++;
+                fail($sformatf("core reset %0.1f ns after %s beat %0d (fab_clk edge %0.3f ns after it): IRQ_STATUS %h, expected %h, FRAME_COUNT %0d, expected %0d",
+                               delay, control ? "OKAY" : "error", beat, fab_phase, events, expect_events,
+                               count, frames_counted));
+            end
+            frames_counted = count;
+        end
+        ahb_write(REG_IRQ_STATUS, 32'h3);
+        $display("AXI error sweep: %0d of %0d core resets from 0.1 to %0.1f ns after an error beat lost AXI_ERROR or counted a frame, %0d of %0d after an OKAY beat set an event",
+                 lost, AXI_ERROR_POINTS - AXI_ERROR_CONTROLS, last_delay, invented, AXI_ERROR_CONTROLS);
     endtask
 
     // ========================================================================
@@ -1791,7 +1973,23 @@ module comber_dwu_tb;
         ahb_write(REG_IRQ_ENABLE, 32'h1);
         wait_frame(0);
         check_frame_done();
+
+        // frames up to the sweep with random px_ready
         ready_mode = READY_RANDOM;
+        forever begin
+            int op;
+            wait_idle();
+            run_block(op);
+            if (op == OP_MARK)
+                break;
+            if (op != OP_FRAME) begin
+                fail($sformatf("case file out of step: code %0d where a frame was expected", op));
+                finish_run();
+            end
+            run_frame();
+        end
+        ready_mode = READY_ALWAYS;
+        axi_error_sweep();
         run_remaining();
     endtask
 

@@ -30,6 +30,7 @@ module dwu_tb_axi_memory (
     bit          ar_block = 1'b0;
     int          ar_throttle = 0;
     int          error_beat = 0;
+    logic [1:0]  error_resp = 2'b10;
     int          errors = 0;
     int          bursts = 0;
     int          outstanding = 0;
@@ -146,7 +147,7 @@ module dwu_tb_axi_memory (
                 rdata <= image_beat(queue_address[head] + 40'(beat * 16));
                 beat_address <= queue_address[head];
                 rlast <= beat == 3;
-                rresp <= error_beat == 1 ? 2'b10 : 2'b00;
+                rresp <= error_beat == 1 ? error_resp : 2'b00;
             end else begin
                 rvalid <= 1'b0;
                 rlast <= 1'b0;

@@ -421,6 +421,11 @@ def case_backpressure():
     return case
 
 
+# Points of the testbench's core reset sweeps, one frame each
+FRAME_DONE_POINTS = 27
+AXI_ERROR_POINTS = 27
+
+
 def case_core_reset():
     case = Case("core_reset", 0x5EED0003)
     regs = base_regs()
@@ -431,6 +436,13 @@ def case_core_reset():
     case.frame(keep)
     case.frame(regs)
     case.frame(keep)
+
+    # Core reset right after the last pixel of a small frame
+    sweep = base_regs()
+    set_window(sweep, 4096, 1912, 16, 8)
+    case.latency(4)
+    for _ in range(FRAME_DONE_POINTS):
+        case.frame(sweep)
     return case
 
 
@@ -685,6 +697,14 @@ def case_gain_corner():
     if found is not None:
         set_window(band, found[0] - 16, found[1], 48, 8)
         case.frame(band)
+
+    # Core reset right after an error beat, each frame abandoned in its fills
+    case.mark(1)
+    sweep = base_regs()
+    set_window(sweep, 4096, 1904, 32, 16)
+    case.latency(4)
+    for _ in range(AXI_ERROR_POINTS):
+        case.frame(sweep)
     return case
 
 
