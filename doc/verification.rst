@@ -549,4 +549,13 @@ rather than proved to occur:
   4 x width bytes or a frame buffer past the top of the address space
   reading outside the frame buffer, which the Interface Specification,
   section 4.4, leaves to software.
+* Two of the mutants that the sign-off command draws survive every run.
+  One holds bit 11 of camera A's width at 1 in the lens mapper's zero-width
+  guard (``dwu_lens_map``, the ``limit_x0`` load). No input reaches that
+  guard with a width of zero, because a START with a zero size is refused
+  before the core loads its shadow registers. The other holds bit 1 of a
+  camera B corner set's in-flight count at 1 when it counts down
+  (``dwu_gain_lookup``), so that the set never becomes free again. That
+  changes only gain-miss stalls, which the bullet above on corner sets
+  explains.
 * ``LANES`` = 2 is not built and has no run.
