@@ -449,7 +449,8 @@ It fails when a core_clk edge outside reset changes more than one of
 ``start_ack``, ``frame_running`` and ``exposure_running``, the core levels
 that cross to ``STATUS`` and ``START_PENDING``. The bench cannot see that
 fault at the ports, since both synchronizers sample on the same fab_clk edge
-in simulation.
+in simulation. The RTL leaves the assertion out under Icarus
+Verilog, which has no ``$past``.
 
 The same testbench runs in Icarus Verilog, where the unknown-value check of
 section 1.4 takes effect. The ``new_image`` run takes about 21 minutes there,

@@ -200,11 +200,14 @@ module dwu_cfg_cdc (
             exposure_running <= !exposure_idle;
     end
 
-    // No edge outside reset changes two crossing levels
+    // No edge outside reset changes two crossing levels. Icarus has no
+    // $past, so there the check is left to the Verilator bench.
+`ifndef __ICARUS__
     always @(posedge core_clk)
         if (core_rst_n && $past(core_rst_n))
             status_one_change: assert ($countones({start_ack, frame_running, exposure_running}
                                                   ^ $past({start_ack, frame_running, exposure_running})) <= 1);
+`endif
 
     dwu_sync_cell u_frame_busy_sync (
         .clk (fab_clk),
