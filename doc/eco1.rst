@@ -21,8 +21,8 @@ ECO closes the empty clamp range only. Other camera settings that read past
 a frame buffer, such as a line pitch below 4 x width bytes, remain the
 software's rules (Comber-DWU Interface Specification, section 4.4).
 
-From release 1.2 this change is part of the block's sources and is laid out
-with them (Comber-DWU Release 1.2). The ECO's patch, scripts and sign-off
+This change is now part of the block's sources, so a layout built from them
+needs no ECO. The ECO's patch, scripts and sign-off
 configuration stay in ``eco/`` and ``signoff/comber_dwu_eco1.toml`` as they
 ran, outside the build and the landing checks. They run at commit 414fd6c,
 whose ``make signoff`` builds release 1.0 and then ECO 1.
