@@ -397,13 +397,31 @@ half. Up to two passes are made.
 The tree builder balances the gated branches against each other only
 coarsely. In the routed run R09 the mean arrivals of the 88 branches at SS
 lay 70 ps apart, and the earliest gated registers came 87 ps before the
-latest sink. Before timing repair, a BUFx2 is therefore inserted ahead of
-the clock pin of each gate whose earliest register lies more than 68 ps
-before the latest core_clk sink, provided that its latest register stays
-20 ps inside. Up to three passes are made. Tried on the tree of run R07
-with placement estimates, the two steps split 95 leaf nets and added nine
-delay buffers, the worst clock-pin slew at SS fell from 85.5 ps to 43.7 ps,
-and the spread from 92.8 ps to 68.0 ps.
+latest sink. Before timing repair the branches are therefore moved into a
+68 ps window in three steps, each judged on placement estimates at SS:
+
+* A gate whose latest register lies more than 68 ps after the earliest
+  core_clk sink beyond the first 16 has its clock pin moved to the input of
+  the buffer that drives it, one stage up the tree, provided that its
+  earliest register stays after that sink. Up to three passes are made.
+* A BUFx2 is inserted ahead of the clock pin of each gate whose earliest
+  register lies more than 68 ps before the latest core_clk sink, provided
+  that its latest register stays 20 ps inside. Up to three passes are made.
+* A register that still lies more than 68 ps before the latest sink, on a
+  net that a buffer drives, gets a BUFx2 ahead of its clock pin, as long as
+  there are at most 16 of them.
+
+Tried on the tree of run R07 with placement estimates, the leaf splitting
+and the second step split 95 leaf nets and added nine delay buffers, the
+worst clock-pin slew at SS fell from 85.5 ps to 43.7 ps, and the spread
+from 92.8 ps to 68.0 ps. The first and third steps were added after run
+R22, whose routed spread was 117.3 ps at SS. There, three entries of one
+tile-buffer bank ended 40 ps late behind their gates, and one register hung
+on a trunk buffer beside four leaf buffers came 30 ps early, which the
+second step cannot mend. Repeated on R22's placement, the tree stage moved
+six gates up the tree and delayed three gates and that register, and the
+spread on placement estimates fell from 124.0 ps to 72.0 ps at SS and from
+91.3 ps to 60.5 ps at FF. No routed run has used the two new steps yet.
 
 The skew within core_clk is at most 80 ps. It is measured by
 ``scripts/clock_skew.tcl`` as the spread of the rising arrival over every

@@ -277,6 +277,88 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Arrivals of the registers behind a gate
+proc dwu_branch_times {gate arrivals} {
+    set times {}
+    set gated_net [[$gate findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+        return $times
+    }
+    foreach sink [dwu_branch_sinks $gated_net] {
+        if {[dict exists $arrivals $sink]} {
+            lappend times [dict get $arrivals $sink]
+        }
+    }
+    return $times
+}
+
+# Late delay of a clock buffer at the slow corner, in ps
+proc dwu_stage_delay {buffer} {
+    set input  [dwu_clock_arrival [get_pins "[$buffer getName]/A"] core_clk]
+    set output [dwu_clock_arrival [get_pins "[$buffer getName]/Y"] core_clk]
+    if {![dict exists $input slow max] || ![dict exists $output slow max]} {
+        return 0.0
+    }
+    return [expr {([dict get $output slow max] - [dict get $input slow max]) * 1e12}]
+}
+
+# A gate whose last register ends past the window that the earliest core_clk
+# sink opens cannot be helped by delaying the others. Its clock pin moves to
+# the input of the buffer that drives it, one stage up the tree, as long as
+# its first register then stays after that earliest sink. In run R22 three
+# tile buffer entries ended 40 ps after the rest at SS, and the spread reached
+# 117 ps after routing. The window opens at the earliest sink after the
+# first 16, so that a few early registers, which get delay buffers below, do
+# not set it.
+set straggler_count 16
+estimate_parasitics -placement
+set advances 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set arrivals [dwu_sink_arrivals]
+    set earliest [lindex [lsort -real [dict values $arrivals]] $straggler_count]
+    set late_limit [expr {$earliest + $skew_window_ps}]
+    set moved 0
+    foreach gate $gates {
+        set times [dwu_branch_times $gate $arrivals]
+        if {![llength $times]} {
+            continue
+        }
+        set first [tcl::mathfunc::min {*}$times]
+        set last  [tcl::mathfunc::max {*}$times]
+        if {$last <= $late_limit} {
+            continue
+        }
+        set clock_iterm [$gate findITerm CLK]
+        set driver [[$clock_iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        set upper_net [[$buffer findITerm A] getNet]
+        if {$upper_net eq "NULL" || [$upper_net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set gain [dwu_stage_delay $buffer]
+        if {$first - $gain < $earliest} {
+            continue
+        }
+        $clock_iterm disconnect
+        $clock_iterm connect $upper_net
+        puts [format "post_cts: %s moved ahead of %s, branch %.1f to %.1f ps, window %.1f to %.1f ps" \
+            [$gate getName] [$buffer getName] $first $last $earliest $late_limit]
+        incr advances
+        incr moved
+    }
+    estimate_parasitics -placement
+    if {!$moved} {
+        break
+    }
+}
+puts "post_cts: $advances clock gates moved up the tree"
+
 estimate_parasitics -placement
 set delays 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -285,16 +367,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     set early_limit [expr {$latest - $skew_window_ps}]
     set inserted 0
     foreach gate $gates {
-        set gated_net [[$gate findITerm GCLK] getNet]
-        if {$gated_net eq "NULL"} {
-            continue
-        }
-        set times {}
-        foreach sink [dwu_branch_sinks $gated_net] {
-            if {[dict exists $arrivals $sink]} {
-                lappend times [dict get $arrivals $sink]
-            }
-        }
+        set times [dwu_branch_times $gate $arrivals]
         if {![llength $times]} {
             continue
         }
@@ -321,6 +394,47 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     }
 }
 puts "post_cts: $delays delay buffers ahead of clock gates"
+
+# A register that still arrives before the window, on a net that a buffer
+# drives, gets a delay buffer ahead of its clock pin. In run R22 one register
+# hung on a trunk buffer beside four leaf buffers came 30 ps before every
+# other core_clk sink.
+set early_registers {}
+set arrivals [dwu_sink_arrivals]
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set early_limit [expr {$latest - $skew_window_ps}]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $arrivals $name] || [dict get $arrivals $name] >= $early_limit} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        lappend early_registers [list $pin $iterm [dict get $arrivals $name]]
+    }
+}
+if {[llength $early_registers] > $straggler_count} {
+    puts "post_cts: [llength $early_registers] registers before the window, more than $straggler_count, none delayed"
+    set early_registers {}
+}
+set early_delays 0
+foreach entry $early_registers {
+    lassign $entry pin iterm time
+    lassign [dwu_center [[$iterm getInst] getBBox]] reg_x reg_y
+    set name clkdly_reg_$early_delays
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+        -location [list [expr {$reg_x / double($dbu)}] [expr {$reg_y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    [$iterm getNet] setSigType CLOCK
+    puts [format "post_cts: %s ahead of %s at %.1f ps, window from %.1f ps" $name [get_full_name $pin] $time $early_limit]
+    incr early_delays
+}
+estimate_parasitics -placement
+puts "post_cts: $early_delays delay buffers ahead of early registers"
 
 global_connect
 detailed_placement
