@@ -225,8 +225,8 @@ The worst pins are loads of net16033:
     Number of loads: 88
    driver place16034 BUFx10_ASAP7_75t_L loads 89 origin TIMING
 
-Nine of the pins were looked up and all lie on this net; the other 24 to 31
-were not. The net carries a u_ray_gen longitude bit to 88 gates. The
+At SS all 33 pins lie on this net (a probe on the flow's SPEF). At FF the
+pins beyond those 33 were not looked up. The net carries a u_ray_gen longitude bit to 88 gates. The
 closure edit repairs setup by sizing and hold on the extraction, not slew,
 which only the placement's repair judged, on estimates.
 
@@ -240,7 +240,17 @@ which only the placement's repair judged, on estimates.
   the landing commit, not inside a ``make signoff``.
 * ``make compare-views`` was not run on R22's database.
 * ``--release`` was not run, since the verdict is not a pass.
-* Next: a tree stage that advances late gated branches and buffers
-  registers hung on trunk nets, judged on the tree stage's estimate, and a
-  slew repair on the extraction in the closure edit, then one
-  ``make signoff`` with ``--record`` only.
+* The tree stage was extended after this run (Comber-DWU Floorplan,
+  section 5). Repeated on R22's placement, it moved six gates up the tree
+  and delayed three gates and u_lens_map.poly1[12]. The spread that
+  ``scripts/clock_skew.tcl``'s method gives on the tree stage's database
+  with placement estimates fell from 124.0 ps to 72.0 ps at SS and from
+  91.3 ps to 60.5 ps at FF. Setup after the stage's repair stayed at
+  +2.5 ps on estimates, and the repair added 16,378 hold buffers against
+  R22's 16,075. It has not been routed.
+* A probe outside the flow read R22's final database with its SPEF: all
+  33 pins over the limit at SS lie on net16033, and ``repair_design``
+  found that one net and inserted one buffer, after which no pin read over
+  at SS. The new buffer's wires were not routed.
+* Next: a slew repair on the extraction in the closure edit, then one
+  ``make signoff`` with ``--record`` only, then ``--release``.

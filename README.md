@@ -25,8 +25,8 @@ the core_clk arrivals spread over 117.3 ps at SS and 83.1 ps at FF, against
 80 ps, because three tile-buffer entry branches behind their clock gates
 came 40 ps late. The sign-off command refused the two options together,
 and alone with `--record` on R22's database it failed only `electrical`:
-33 to 40 pins over the 320 ps slew limit, of which nine, checked by hand,
-are loads of one net that placement's repair buffered. Both misses stand in
+33 to 40 pins over the 320 ps slew limit. At SS all 33 are loads of one
+net that placement's repair buffered. Both misses stand in
 [signoff/pending](signoff/pending). The figures below are R22's unless a
 row says otherwise. The commits after 3498e98 change the RTL only inside an
 `ifndef __ICARUS__` that synthesis does not see, and otherwise documents,
@@ -103,14 +103,18 @@ present sources are not signed off until one `make signoff` clears them.
   sinks. Their flops spread far from their clock gates, and on the latest
   path the leaf splitting in `flow/post_cts.tcl` left 37.5 ps of wire ahead
   of the split buffer. One register that the tree builder hung on a trunk
-  buffer comes 30 ps before the rest. The hook's balancing only delays early
-  gated branches, so neither end is mended. The placement estimate after
-  the tree already showed 124 ps, so the next attempt can be judged at the
-  clock tree stage.
+  buffer comes 30 ps before the rest. The hook's balancing delayed early
+  gated branches only, so neither end was mended. The tree stage now also
+  moves late gates one buffer up the tree and delays lone early registers
+  ([doc/floorplan.rst](doc/floorplan.rst), section 5). On R22's placement
+  the estimate at the tree stage fell from 124.0 ps to 72.0 ps at SS; no
+  routed run has used it yet.
 - Slew at 33 to 40 pins over Liberty's 320 ps. The closure edit after
   routing repairs setup by sizing and hold, not slew, so a long net that
   placement's repair buffered (88 loads on one BUFx10) is not repaired
-  against the extracted wires.
+  against the extracted wires. A probe of `repair_design` on R22's final
+  database with its SPEF buffered that one net and left no pin over at SS,
+  before routing the new wires; the closure edit does not run it yet.
 - The rebuild time is not shown in one run. R22's make reached the sign-off
   command after 3 h 24 min 47 s, and the command refused `--record` with
   `--release` in one run, so it ran again alone (34 min 50 s).
