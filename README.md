@@ -158,10 +158,11 @@ landing checks' time.
 - A hold margin of 24 ps at global route was tried in R12 and dropped: it
   found 14,401 endpoints under it against 980 at 15 ps. The closure edit
   reaches the margin after routing instead.
-- The landing checks miss their aim of 20 minutes. A clean clone of 3498e98
-  took 1343 s (5 of 5 passed) on the default 6 and 8 cores, beside R22's
-  clock tree and global route on 12 threads: the flow through placement
-  1196 s, the function checks 342 s beside it. Earlier landings took 1276
+- The landing checks miss their aim of 20 minutes. A clean clone of 2742f40
+  took 1337 s (5 of 5 passed) on the default 6 and 8 cores on an otherwise
+  idle machine: the flow through placement 1169 s, the function checks
+  331 s beside it. A clean clone of 3498e98 took 1343 s beside R22's clock
+  tree and global route on 12 threads. Earlier landings took 1276
   to 1961 s with the machine's pace. The flow through placement sets the
   time. The two timing-driven passes of global placement take about five
   minutes, and placement with one, virtual or no passes failed the
@@ -198,7 +199,7 @@ jemalloc (Debian's `libjemalloc2`, preloaded for detailed routing).
 | `make eco-test` | runs the eco stage on the kit's stock gcd design in `build/eco_test`: pass-through, two repairs and a run that must fail |
 | `make views` | the hand-off views (GDS, LEF, Liberty for setup and for hold at SS and FF, netlist, SPEF, SDC) in `build/flow/views` |
 | `make compare-views` | times the Liberty models against flat timing of the final netlist and SPEF at each port group, at SS and FF, into `build/flow/compare_views` |
-| `make signoff` | builds every stage to GDS, then runs `signoff run signoff/comber_dwu.toml` beside `make views` and the project's own checks on the final database, and fails if any of them fails. `SIGNOFF_ARGS` passes options to the command (`--record` rewrites `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | builds every stage to GDS, then runs `signoff run signoff/comber_dwu.toml` beside `make views` and the project's own checks on the final database, and fails if any of them fails. `SIGNOFF_ARGS` passes options to the command: `--record` rewrites `runs/signoff.csv`, and `--release`, which applies the release bars, takes a run of its own |
 | `make check-floorplan`, `make check-scan` | hold the placed design to the floorplan and scan chain targets |
 | `make clock-skew`, `make vt-share`, `make scan-sim`, `make reset-x-sim` | the own checks on the final layout and the RTL |
 | `python3 scripts/stage_times.py` | each flow stage's wall time and peak memory from GNU time's records in `build/flow/stamps`, failing where a stage is missing or exited with an error |
