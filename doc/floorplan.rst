@@ -513,12 +513,22 @@ set in ``flow/config.mk``. Neither is set there yet, so the defaults apply.
      - hold slack aimed at, at every corner, 4 ps above the margin handed
        off
 
-When the worst setup and hold slack at every corner are within their
-margins, the routed database is copied to ``5_route.odb`` unchanged and the
-stage prints ``eco: nothing to repair, database passed through unchanged``.
-The same happens when the repair finds nothing to change.
+Slew is held to the Liberty limit with placement's margin (``SLEW_MARGIN``,
+20%). When the worst setup and hold slack at every corner are within their
+margins and no pin's slew comes within 20% of its limit, the routed
+database is copied to ``5_route.odb`` unchanged and the stage prints
+``eco: nothing to repair, database passed through unchanged``. The same
+happens when the repair finds nothing to change.
 
-Otherwise setup is repaired by sizing and pin swaps, and hold by buffers.
+Otherwise slew is repaired first, by ``repair_design`` on the extracted
+wires. Placement's repair judges a net on estimated wires only. In run R22
+a ``BUFx10`` that it inserted drove 88 loads, and after routing 14 of them
+read up to 327 ps at SS against 320 ps. Routed again by this stage, the
+net reached 345 ps at SS and 368 ps at FF at sign-off. On R22's routed
+database the repair at 20% buffers that net and one other, with the worst
+setup and hold slack unchanged.
+
+Setup is then repaired by sizing and pin swaps, and hold by buffers.
 Buffering, buffer removal and cloning are not used for setup, because they
 rebuild a net from its global route, which a routed database holds only in
 part, and they stop with RSZ-0074. The global router records each net that

@@ -70,8 +70,21 @@ set hold_margin  [expr {[env_var_exists_and_non_empty ECO_HOLD_MARGIN] ?
 puts "eco: margins setup $setup_margin ps, hold $hold_margin ps"
 
 lassign [eco_slack before] setup_before hold_before
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
-    eco_pass_through "setup and hold slack within their margins at every corner"
+
+# Slew is repaired on the extraction as well, with placement's margin. In
+# run R22 one buffer from placement's repair drove 88 loads over a wire that
+# the estimates had put well inside the limit. The net read 327 ps at SS
+# here, and after this stage routed every net again 345 ps at SS and 368 ps
+# at FF, against 320.
+set slew_margin [expr {[env_var_exists_and_non_empty SLEW_MARGIN] ? $::env(SLEW_MARGIN) : 0}]
+set slew_over   [sta::max_slew_violation_count]
+set slew_ratio  [sta::max_slew_check_slack_limit]
+puts [format "eco: before slew  %d pins over the limit, worst slack %.1f%% of it" \
+          $slew_over [expr {100.0 * $slew_ratio}]]
+set slew_repair [expr {$slew_ratio < $slew_margin / 100.0}]
+
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && !$slew_repair} {
+    eco_pass_through "setup, hold and slew within their margins at every corner"
 }
 
 # ------------------------------------------------------------------------------
@@ -84,17 +97,30 @@ set_dont_use $::env(DONT_USE_CELLS)
 # removes the wires of those nets when it routes them again.
 global_route -start_incremental
 
+set cells_before [llength [$block getInsts]]
+set slew_buffers 0
+if {$slew_repair} {
+    log_cmd repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+    set slew_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+    puts [format "eco: after slew   %d pins over the limit, %d cells added" \
+              [sta::max_slew_violation_count] $slew_buffers]
+}
+set setup_now $setup_before
+set hold_now  $hold_before
+if {$slew_buffers > 0} {
+    lassign [eco_slack slew] setup_now hold_now
+}
+
 # Setup is repaired by sizing and pin swaps only. Buffering, buffer removal
 # and cloning rebuild a net from its global route, which a routed database
 # holds only in part, and stop with RSZ-0074.
-set cells_before [llength [$block getInsts]]
 set setup_repaired 0
-if {$setup_before < $setup_margin} {
+if {$setup_now < $setup_margin} {
     set setup_repaired [log_cmd repair_timing -setup -setup_margin $setup_margin \
         -skip_buffering -skip_buffer_removal -skip_gate_cloning -verbose]
 }
 set hold_repaired 0
-if {$hold_before < $hold_margin} {
+if {$hold_now < $hold_margin} {
     set hold_repaired [log_cmd repair_timing -hold -setup_margin $setup_margin \
         -hold_margin $hold_margin -verbose]
 }
@@ -168,7 +194,7 @@ if {$hold_buffers > 0} {
 }
 
 set cells_added [expr {[llength [$block getInsts]] - $cells_before}]
-if {!$setup_repaired && !$hold_repaired} {
+if {!$setup_repaired && !$hold_repaired && $slew_buffers == 0} {
     eco_pass_through "repair found no change to make"
 }
 
@@ -237,6 +263,8 @@ puts [format "eco:   cells added          %8d" $cells_added]
 puts [format "eco:   nets with new guides %8d" $rerouted]
 puts [format "eco:   setup slack before   %8.1f ps" $setup_before]
 puts [format "eco:   hold slack before    %8.1f ps" $hold_before]
+puts [format "eco:   slew pins over       %8d" $slew_over]
+puts [format "eco:   slew repair cells    %8d" $slew_buffers]
 puts [format "eco:   hold on extraction   %8.1f ps" $hold_extracted]
 puts [format "eco:   hold buffers added   %8d" $hold_buffers]
 puts [format "eco:   endpoints kept       %8d" [llength $kept]]
