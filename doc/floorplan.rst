@@ -421,7 +421,9 @@ on a trunk buffer beside four leaf buffers came 30 ps early, which the
 second step cannot mend. Repeated on R22's placement, the tree stage moved
 six gates up the tree and delayed three gates and that register, and the
 spread on placement estimates fell from 124.0 ps to 72.0 ps at SS and from
-91.3 ps to 60.5 ps at FF. No routed run has used the two new steps yet.
+91.3 ps to 60.5 ps at FF. In run R23, the first routed run with all three
+steps, the tree stage made the same moves, its estimate read 71.9 ps at SS,
+and the routed spread was 66.2 ps at SS and 51.1 ps at FF.
 
 The skew within core_clk is at most 80 ps. It is measured by
 ``scripts/clock_skew.tcl`` as the spread of the rising arrival over every
@@ -526,7 +528,8 @@ a ``BUFx10`` that it inserted drove 88 loads, and after routing 14 of them
 read up to 327 ps at SS against 320 ps. Routed again by this stage, the
 net reached 345 ps at SS and 368 ps at FF at sign-off. On R22's routed
 database the repair at 20% buffers that net and one other, with the worst
-setup and hold slack unchanged.
+setup and hold slack unchanged. In run R23 it found 30 pins over the limit
+(worst 7% over) and buffered two nets, and sign-off read at most 251 ps.
 
 Setup is then repaired by sizing and pin swaps, and hold by buffers.
 Buffering, buffer removal and cloning are not used for setup, because they

@@ -26,37 +26,38 @@ estimates.
      - Note
    * - Throughput, sustained workload
      - 0.8524 pixels a cycle
-     - R16
+     - R23
      - testbench
    * - Latency, ray to pixel
      - 58 core_clk cycles
-     - R16
+     - R23
      - testbench
    * - Setup slack at SS, 909 ps
-     - +15.1 ps
-     - R16
+     - +20.6 ps
+     - R23
      - estimate
    * - Hold slack at FF
-     - +11.5 ps (+12.5 ps beyond the SRAMs)
-     - R16
+     - +10.3 ps
+     - R23
      - estimate
    * - Power at TT, workload
-     - 104.6 mW
-     - R16
+     - 104.8 mW
+     - R23
      - estimate
    * - Static IR drop
-     - 1.45% VDD, 1.56% VSS
-     - R16
+     - 1.43% VDD, 1.54% VSS
+     - R23
      - estimate
    * - Cells
-     - 166,622
-     - R16
+     - 166,711
+     - R23
      -
 
-Run R16 is the sign-off run: one uninterrupted ``make signoff`` from an
-empty build folder of commit 212c48f, which ended ``SIGNOFF PASS``. The
-figures of this section and of sections 3, 5 and 6 are its own, and the
-views of section 9 are built from its database.
+Run R23 is the sign-off run of release 1.2 (Comber-DWU Release 1.2): one
+uninterrupted ``make signoff`` from an empty build folder of commit
+17ae9fa, which ended ``SIGNOFF PASS``. The figures of this section and of
+sections 3, 5 to 8 are its own, and the views of section 9 are built from
+its database.
 
 2 Outline and pins
 ==================
@@ -316,7 +317,7 @@ section 3.2. The insertion delay is the arrival, from the clock pin driven
 by the SDC's ``BUFx2_ASAP7_75t_R``, at the register that the port delays
 count from (the one nearest the mean). ``make compare-views`` writes it to
 ``build/flow/compare_views/clock_reference_CORNER.csv``, and it is given for
-each clock in the following table, from run R16.
+each clock in the following table, from run R23.
 
 .. list-table::
    :header-rows: 1
@@ -326,18 +327,18 @@ each clock in the following table, from run R16.
      - Insertion at SS, early and late
      - Insertion at FF, early and late
    * - ``core_clk``
-     - 363.7 and 417.3 ps
-     - 215.4 and 245.8 ps
+     - 324.4 and 374.9 ps
+     - 193.1 and 221.7 ps
    * - ``fab_clk``
-     - 182.4 and 210.9 ps
-     - 105.1 and 120.6 ps
+     - 184.8 and 213.3 ps
+     - 106.3 and 121.8 ps
 
 The skew within core_clk is the spread of the rising arrival over every
 register and SRAM clock pin, each arrival taken midway between its early and
-late value. It was 73.4 ps at SS and 41.5 ps at FF in run R16, against 80 ps
+late value. It was 66.2 ps at SS and 51.1 ps at FF in run R23, against 80 ps
 allowed. The sign-off clocks check holds the registers on port paths near
-the mean arrival at every corner, and it passed in run R16 (port skew
-23.9 ps). The Liberty
+the mean arrival at every corner, and it passed in run R23 (port skew
+18.1 ps). The Liberty
 models carry each clock's insertion delay inside their arcs, so a chip timed
 on them needs no latency of its own for the block.
 
@@ -479,9 +480,9 @@ table.
      - out
      - chain outputs
 
-The chains of run R16, the same as those of R10 and R11, are given in the following
-table. They are stitched by location after global placement, and the core_clk flops are shared evenly
-among chains 0 to 14. The chain order is written by the flow to
+The chains of run R23 are given in the following table. They are stitched
+by location after global placement, and the core_clk flops are shared
+evenly among chains 0 to 14. The chain order is written by the flow to
 ``scan_chains.txt`` in its reports. The synchronizer flops are on no chain.
 
 .. list-table::
@@ -494,15 +495,15 @@ among chains 0 to 14. The chain order is written by the flow to
      - Length
    * - 0 to 14
      - core_clk
-     - 16,199
-     - 1,079 or 1,080 each
+     - 16,200
+     - 1,080 each
    * - 15
      - fab_clk
      - 2,373
      - 2,373
    * - all
      -
-     - 18,572
+     - 18,573
      -
 
 Shift runs at 100 MHz on both clocks, with ``scan_en`` and ``test_mode``
@@ -511,7 +512,7 @@ load. The tester's budget is 5 ns on each scan input and output in shift
 mode, counted as in section 3.2. The kit's scan flop has only an inverted
 output, so every stage inverts, and a bit reaches ``scan_out[i]`` after N
 shifts, inverted when the chain length N is odd. A pattern shifted through
-every chain of the run R16 netlist came out intact.
+every chain of the run R23 netlist came out intact.
 
 6 Power
 =======
@@ -525,8 +526,8 @@ strap.
 
 The block's static IR drop is measured from its M9 pins, each held at the
 supply along its whole length, so the drop assumed at the pins is zero. The
-limit is 3% per rail at TT (21 mV at 0.70 V). Run R16 measured 1.45% on VDD
-and 1.56% on VSS, at the workload's power of 104.6 mW with 3 mW for each tile
+limit is 3% per rail at TT (21 mV at 0.70 V). Run R23 measured 1.43% on VDD
+and 1.54% on VSS, at the workload's power of 104.8 mW with 3 mW for each tile
 macro and 1 mW for each gain macro assumed. Both figures are estimates,
 because the macro power is assumed. The chip's own drop up to the pins comes
 on top, so the chip budget must leave the block its 3%. For a chip budget of
@@ -576,9 +577,9 @@ no path in either view or the model differs from flat timing by more than
 4 ps.
 
 The following table gives the flat slack of each group in ps, with the
-model's difference in parentheses, from the views of run R16's database.
+model's difference in parentheses, from the views of run R23's database.
 A positive difference means that the model reads more slack. Every group
-agrees within 2.9 ps at SS and 0.6 ps at FF. The models as
+agrees within 3.7 ps at SS and 2.8 ps at FF. The models as
 ``write_timing_model`` wrote them failed the same check on R15's database,
 by up to 415 ps at the reset's setup and 133 ps at the AXI outputs' hold
 (run record R15 views).
@@ -593,55 +594,55 @@ by up to 415 ps at the reset's setup and 133 ps at the AXI outputs' hold
      - FF setup
      - FF hold
    * - ``axi_*`` inputs
-     - 62.8 (+0.9)
-     - 51.1 (+0.3)
-     - 237.0 (+0.4)
-     - 15.9 (+0.1)
+     - 75.6 (+0.9)
+     - 44.4 (+0.3)
+     - 242.6 (+0.4)
+     - 13.3 (+0.1)
    * - ``px_ready``
-     - 99.9 (+0.8)
-     - 75.9 (+0.5)
-     - 297.7 (+0.2)
-     - 22.4 (+0.1)
+     - 112.4 (+0.8)
+     - 41.3 (+0.5)
+     - 300.3 (+0.2)
+     - 13.6 (+0.3)
    * - ``ahb_*`` inputs
-     - 672.7 (+0.6)
-     - 44.1 (+0.4)
-     - 941.5 (+0.2)
-     - 16.2 (+0.2)
+     - 698.8 (+0.9)
+     - 44.2 (+0.4)
+     - 937.7 (+0.4)
+     - 15.9 (+0.2)
    * - ``core_rst_n``, ``fab_rst_n``
-     - 105.2 (-1.0)
-     - 56.0 (+0.4)
-     - 250.0 (-0.6)
-     - 21.2 (+0.1)
+     - 101.1 (-3.6)
+     - 42.8 (+0.4)
+     - 250.1 (-2.8)
+     - 17.1 (+0.1)
    * - ``scan_in``, ``scan_en``
-     - 91.6 (+0.9)
-     - 29.2 (+0.3)
-     - 284.9 (+0.4)
-     - 16.7 (+0.1)
+     - 79.1 (+0.9)
+     - 37.7 (+0.3)
+     - 298.5 (+0.4)
+     - 16.6 (+0.1)
    * - ``axi_*`` outputs
-     - 67.8 (-0.0)
-     - 136.9 (+0.7)
-     - 213.7 (-0.1)
-     - 64.5 (+0.2)
+     - 100.6 (-3.1)
+     - 135.0 (+0.7)
+     - 233.8 (-0.4)
+     - 63.4 (+0.2)
    * - ``px_*`` outputs
-     - 197.1 (+0.4)
-     - 108.0 (+0.6)
-     - 338.0 (+0.3)
-     - 59.5 (+0.0)
+     - 184.6 (-0.9)
+     - 105.9 (+0.5)
+     - 329.8 (+1.0)
+     - 55.1 (+0.2)
    * - ``ahb_*`` outputs
-     - 448.6 (+0.3)
-     - 123.0 (+2.9)
-     - 862.9 (+0.5)
-     - 61.5 (-0.2)
+     - 414.4 (+0.2)
+     - 122.5 (+0.4)
+     - 842.2 (+0.2)
+     - 60.6 (-0.2)
    * - ``irq``
-     - 1228.2 (+0.2)
-     - 117.6 (+0.8)
-     - 1299.2 (+0.2)
-     - 56.3 (+0.2)
+     - 1247.1 (+0.3)
+     - 99.1 (+0.7)
+     - 1308.6 (+0.2)
+     - 48.0 (+0.1)
    * - ``scan_out``
-     - 146.8 (+0.3)
-     - 84.8 (+0.7)
-     - 271.7 (+0.3)
-     - 41.1 (+0.2)
+     - 156.0 (+0.2)
+     - 108.5 (+0.7)
+     - 277.8 (+0.2)
+     - 49.9 (+0.2)
 
 The models have the following limits.
 
@@ -680,8 +681,8 @@ does not see, as derived below.
   of the margin.
 
 The margin is therefore 6 + 4 = 10 ps. Paths inside the block need only the
-first term, so they have 4 ps to spare. On the views of run R16's database
-every port group of the models agrees with flat timing within 2.9 ps
+first term, so they have 4 ps to spare. On the views of run R23's database
+every port group of the models agrees with flat timing within 3.7 ps
 (section 7), so a chip may time the block's ports on its models.
 
 Run R15 reached +5.7 ps of hold slack at FF, short of the margin. The
@@ -691,10 +692,9 @@ sign-off found the scan path from ``u_ray_gen.ray_y_6[3]`` to
 ``u_ray_gen.sin_lon[13]`` at +5.7 ps, with no buffer on it. From commit
 212c48f the stage reads the extraction again after the resizer, buffers
 each endpoint still under its aim of 14 ps, and keeps 4 ps of the aim for
-the reroute that follows. Run R16 reached +11.5 ps at FF, at an SRAM input
-whose view is typical-only, and +12.5 ps beyond the SRAMs. Removal at FF
-was +21.2 ps and the worst output hold +41.1 ps, so the margin holds at
-every port too.
+the reroute that follows. Run R23 reached +10.3 ps at FF, on a scan path
+between two flops of the tile directory. Removal at FF was +17.1 ps and
+the worst output hold +48.0 ps, so the margin holds at every port too.
 
 9 Views
 =======
@@ -827,3 +827,16 @@ The ECO's cells sit on fab_clk paths with at least 530 ps of setup slack at
 SS after the edit, so the insertion delays of section 3 and the port
 budgets of section 3.2 hold for the ECO as they stand, and the hold margin
 handed off stays 10 ps.
+
+11 Release 1.2
+==============
+
+Release 1.2 (Comber-DWU Release 1.2) is a new layout of the block from
+sources that keep a frame done or AXI error raised just before a core reset,
+and that never show ``FRAME_BUSY`` and ``EXPOSURE_BUSY`` clear together
+while a frame or its exposure rewrite runs. It holds ECO 1's size check in
+its RTL. The outline, pins, macro places, power grid and constraints are
+those of release 1.0, and the LEF's 352 pins equal those of run R22, which
+was built by the same pin script. The chip therefore needs no new
+floorplan, but every view is a new file, and the figures of sections 1, 3
+and 5 to 8 are those of release 1.2.
