@@ -142,7 +142,8 @@ landing checks' time.
   took 1337 s (5 of 5 passed) on the default 6 and 8 cores on an otherwise
   idle machine: the flow through placement 1169 s, the function checks
   331 s beside it. A clean clone of 17ae9fa took 1287 s beside R23's first
-  three stages on 12 threads. Earlier landings took 1276 to 1961 s with
+  three stages on 12 threads, and a clean clone of 07bf585 1557 s (5 of 5
+  passed) with nothing else running. Earlier landings took 1276 to 1961 s with
   the machine's pace. The flow through placement sets the
   time. The two timing-driven passes of global placement take about five
   minutes, and placement with one, virtual or no passes failed the
