@@ -24,7 +24,7 @@ ORFS      := $(MAKE) --no-print-directory -C $(FLOW_HOME) $(ORFS_ARGS) \
 
 .PHONY: all synth floorplan place cts grt route eco final gds check-floorplan check-scan utilization clean FORCE \
         check-scan-final clock-skew vt-share scan-sim reset-x-sim reset-x-sim-netlist signoff views \
-        compare-views eco-test
+        compare-views eco-test status-skew-sim
 all: place
 
 # ------------------------------------------------------------------------------
@@ -209,6 +209,12 @@ reset-x-sim:
 reset-x-sim-netlist: final
 	FLOW_HOME=$(FLOW_HOME) tclsh scripts/reset_x_sim.tcl -netlist $(FINAL_V)
 
+# The status crossings of dwu_cfg_cdc in Icarus, with the three levels' paths
+# set apart by the most that the functional constraints and the skew limits
+# allow, over every fab_clk phase in steps of 10 ps
+status-skew-sim:
+	python3 scripts/status_skew_sim.py
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -218,7 +224,7 @@ reset-x-sim-netlist: final
 # fails; the last lines give the verdicts. SIGNOFF_ARGS passes further options
 # to the command, such as --record.
 OWN_CHECKS   := check-floorplan check-scan-final clock-skew vt-share \
-                scan-sim reset-x-sim reset-x-sim-netlist
+                scan-sim reset-x-sim reset-x-sim-netlist status-skew-sim
 SIGNOFF_OUT  := build/signoff/comber_dwu
 SIGNOFF_ARGS ?=
 

@@ -178,8 +178,9 @@ module dwu_cfg_cdc (
 
             // The levels that cross as STATUS bits change on separate edges.
             // frame_running rises ahead of start_ack and falls a cycle after
-            // exposure_running rises, so no fab_clk edge can read a frame
-            // and its rewrite both idle.
+            // exposure_running rises. The functional constraints hold the
+            // three crossing paths to arrivals less than a cycle apart, so
+            // no fab_clk edge can read a frame and its rewrite both idle.
             frame_ended <= frame_done;
             if (start_state == START_LOAD)
                 frame_running <= 1'b1;

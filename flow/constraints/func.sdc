@@ -141,3 +141,16 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Same bound in the other direction, one core_clk period.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# The levels that STATUS reads side by side (FRAME_BUSY, EXPOSURE_BUSY) and
+# the START acknowledge change one core_clk cycle apart at the least
+# (Comber-DWU Specification, section 10.2). Their three crossing paths are
+# each bounded to 300 ps, so that their arrivals at the synchronizers differ
+# by at most 300 ps, plus 80 ps of skew within each clock (the clock-skew
+# check) and 150 ps for the synchronizer's setup and hold window and the
+# clocks' variation: 610 ps, under the 909 ps between two changes. The
+# bench scripts/status_skew_sim.py sets the paths apart by that much and
+# checks every fab_clk phase.
+set status_crossing_ps 300
+set_max_delay $status_crossing_ps -ignore_clock_latency -from [get_clocks core_clk] \
+    -to [get_pins {u_cdc.u_start_ack_sync.u_meta/D u_cdc.u_frame_busy_sync.u_meta/D u_cdc.u_exposure_busy_sync.u_meta/D}]
