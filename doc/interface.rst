@@ -248,8 +248,9 @@ with ``ahb_hreadyout`` low.
      - 1
      - OKAY, or ERROR after the wait state when START is refused
    * - read or write of a gain grid word
-     - 6 to 7, or 7 to 9 when its address phase ends another gain access,
-       plus the gain macro wait of section 9.1
+     - 6 to 7, or 7 to 9 when its address phase is sampled on the edge
+       that ends another gain access and 6 to 8 on the edge after it, plus
+       the gain macro wait of section 9.1
      - OKAY, or ERROR while the core is in reset
    * - illegal transfer (section 3.2)
      - none before the ERROR
@@ -631,12 +632,13 @@ A frame starts in these steps:
    idle: no frame running, walker done, pipeline empty, fills drained and no
    exposure rewrite pending or running. The idle state must hold for two
    core_clk cycles.
-3. The core loads the staging set into its own registers in one cycle. In the
-   same cycle the tile buffer is invalidated unless ``MODE.KEEP_TILES`` is
-   set, and the gain corner caches are invalidated.
-4. The walker starts in the next cycle, and ``FRAME_BUSY`` is set. The core
-   acknowledges the request, and ``START_PENDING`` clears when the
-   handshake has returned to idle on both sides.
+3. The core loads the staging set into its own registers in one cycle, and
+   ``FRAME_BUSY`` is set. In the same cycle the tile buffer is invalidated
+   unless ``MODE.KEEP_TILES`` is set, and the gain corner caches are
+   invalidated.
+4. The walker starts in the next cycle. The core acknowledges the request,
+   and ``START_PENDING`` clears when the handshake has returned to idle on
+   both sides.
 
 With the core idle, the core loads the staging set 3 to 4 core_clk cycles
 after the START decision, and ``START_PENDING`` clears 5 to 7 fab_clk cycles
