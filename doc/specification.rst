@@ -603,6 +603,42 @@ following table. All of them are in ``dwu_cfg_cdc`` and ``dwu_cfg_event``.
      - pin to domain
      - reset synchronizer, asserted at once, released after two edges
 
+The order of ``start_ack``, ``frame_running`` and ``exposure_running`` at
+the fabric rests on a bound of the functional constraints. Each of the three
+paths, from its core_clk register to the first flop of its synchronizer, is
+at most 300 ps without clock latency. With at most 80 ps of skew within
+each clock, which the project's clock-skew check holds for core_clk and
+fab_clk on the final layout, and 150 ps for that flop's setup and hold window
+and the clocks' on-chip variation, the three arrivals differ by at most
+610 ps, less than the core_clk cycle between two changes.
+``make status-skew-sim`` runs ``dwu_cfg_cdc`` with one level, or the two
+others, that much late, over 250 fab_clk phases of 10 ps.
+
+Every other path from core_clk to fab_clk is bounded to one fab_clk period,
+and every path from fab_clk to core_clk to one core_clk period, both without
+clock latency. The other orders that the documents give hold under those
+bounds:
+
+* The staging set is launched no later than the START request and copied on
+  ``cfg_load``, at least four core_clk cycles after the request reaches its
+  synchronizer.
+* The gain access fields are launched with their request and copied two
+  core_clk cycles after it reaches its synchronizer, and the read data is
+  launched with the acknowledge and taken two fab_clk cycles after that
+  reaches its synchronizer.
+* ``IRQ_STATUS.FRAME_DONE`` is set on the third fab_clk edge after the one
+  that first samples the frame done flag, which rises one core_clk cycle
+  before ``frame_running`` falls, so ``FRAME_BUSY`` reads clear by then.
+* ``START_PENDING`` clears only after the acknowledge has crossed to
+  fab_clk, the request's fall back to core_clk and the acknowledge's fall
+  to fab_clk again, long after ``FRAME_BUSY``, which rises a cycle ahead of
+  the acknowledge, reads set.
+
+``make status-skew-sim`` checks the last two orders as well. With
+``frame_running`` 4.5 ns late it reads ``FRAME_BUSY`` set on the edge that
+sets ``FRAME_DONE``, and with 12 ns late ``START_PENDING`` clear before
+``FRAME_BUSY`` set (25 phases of 100 ps each), so it sees both faults.
+
 11 Size and lane count
 ======================
 

@@ -450,7 +450,9 @@ It fails when a core_clk edge outside reset changes more than one of
 that cross to ``STATUS`` and ``START_PENDING``. The bench cannot see that
 fault at the ports, since both synchronizers sample on the same fab_clk edge
 in simulation. The RTL leaves the assertion out under Icarus
-Verilog, which has no ``$past``.
+Verilog, which has no ``$past``. The crossings of those three levels with
+their paths set apart are run on ``dwu_cfg_cdc`` alone by
+``make status-skew-sim``, in the table below.
 
 The same testbench runs in Icarus Verilog, where the unknown-value check of
 section 1.4 takes effect. The ``new_image`` run takes about 21 minutes there,
@@ -487,8 +489,8 @@ reach its end.
    * - ``clock-skew``
      - ``scripts/clock_skew.tcl``
      - final database and SPEF
-     - the core_clk arrival over every register and SRAM clock pin spreads by
-       at most 80 ps at SS and at FF
+     - the arrival of core_clk, and of fab_clk, over every register and SRAM
+       clock pin of that clock spreads by at most 80 ps at SS and at FF
    * - ``vt-share``
      - ``scripts/vt_share.tcl``
      - final database
@@ -506,6 +508,19 @@ reach its end.
        and in either order, no control output is unknown at any clock edge
        after the reset, and the address, pixel and read data are known
        whenever they are valid
+   * - ``status-skew-sim``
+     - ``scripts/status_skew_sim.py``, ``tb/dwu_status_skew_tb.sv``
+     - RTL of ``dwu_cfg_cdc``, the functional constraints, the clock-skew
+       limits
+     - in Icarus, with the START acknowledge, ``frame_running`` or
+       ``exposure_running`` late against the other two, or the other two
+       late against it, by its path bound from the constraints plus both
+       clocks' skew limits plus 150 ps (610 ps), every one of 250 fab_clk
+       phases of 10 ps runs a frame with its rewrite in which the fabric
+       reads only combinations that the core held, never both busy levels
+       clear inside the frame, ``START_PENDING`` clear only after
+       ``FRAME_BUSY`` set, and ``FRAME_BUSY`` clear by the edge that sets
+       ``FRAME_DONE``. It also runs in the landing checks.
 
 6 Limits
 ========

@@ -1,17 +1,13 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # status_skew_sim.py
-# Status crossings of dwu_cfg_cdc at the path differences that the constraints allow
+# Status crossings at the skew that the constraints allow
 # ==============================================================================
-"""Reads the bound on each status crossing path (the START acknowledge,
-frame_running and exposure_running to their synchronizers) from the functional
-constraints and the skew limits of both clocks from the clock-skew check, and
-runs tb/dwu_status_skew_tb.sv in Icarus with one level, or the two others,
-late by the most that they allow, over 250 fab_clk phases of 10 ps each.
+"""Usage: python3 scripts/status_skew_sim.py [--sdc FILE] [--skew FILE]
 
-Usage: python3 scripts/status_skew_sim.py [--sdc FILE] [--skew FILE]
-
-Exit status 0 only when every run ends with all its steps passing."""
+Runs tb/dwu_status_skew_tb.sv with each status level, or the two others,
+late by its path bound from the constraints, both clocks' skew limits and a
+sampling window. Exits 0 only when every step of every case passes."""
 
 import argparse
 import os
@@ -199,8 +195,7 @@ def main():
         print(f"{name:24} {delays['start_ack']:>7} ps {delays['frame_running']:>7} ps "
               f"{delays['exposure_running']:>7} ps   {failed} of {PHASES}")
     if total:
-        fail(f"{total} phases read a combination the core did not hold or both busy levels clear "
-             f"inside a frame (logs in {OUT})")
+        fail(f"{total} phases broke an order of the status crossings (logs in {OUT})")
     print(f"status_skew: pass, {len(cases)} cases of {PHASES} phases")
 
 

@@ -2,28 +2,6 @@
 // dwu_status_skew_tb.sv
 // Status crossings of dwu_cfg_cdc with their paths set apart
 // ============================================================================
-//
-// The START acknowledge, frame_running and exposure_running cross to fab_clk
-// through one synchronizer each, and STATUS reads them side by side. Each
-// level reaches its synchronizer through a delay of its own, given in ps by
-// +ack_ps, +frame_ps and +exposure_ps, which stands for the wire and clock
-// differences that the constraints allow. The fab_clk phase is swept over
-// +phases steps of +step_ps against the core_clk edges of a frame's start and
-// end, and each step runs one frame with the exposure loop:
-//
-//   START, frame start, frame done on core_clk cycle END_CYCLE, a rewrite
-//   of REWRITE_CYCLES, idle.
-//
-// At every fab_clk edge of the step the bench checks that
-//   * the three synchronized levels form a combination that the core held
-//     (Comber-DWU Specification, section 10.2), and
-//   * FRAME_BUSY and EXPOSURE_BUSY do not read clear together once the frame
-//     has been seen busy and before the rewrite has been seen busy
-//     (Comber-DWU Interface Specification, section 4.2).
-//
-// One line a step reports its misses. The last line is
-// "status_skew: STEPS steps, FAILED failed", printed only when every step ran
-// to its end.
 
 `timescale 1ns/1ps
 
@@ -155,7 +133,8 @@ module dwu_status_skew_tb;
     // ========================================================================
 
     // Each level reaches the first flop of its synchronizer through the
-    // delay of that flop's model below.
+    // delay of that flop's model below, in ps from +ack_ps, +frame_ps and
+    // +exposure_ps.
     initial begin
         dut.u_start_ack_sync.u_meta.d_delay_ps     = ack_ps;
         dut.u_frame_busy_sync.u_meta.d_delay_ps    = frame_ps;
@@ -166,14 +145,21 @@ module dwu_status_skew_tb;
     // Checks
     // ========================================================================
 
-    // Combinations {start_ack, frame_running, exposure_running} that the core
-    // has held in this step, one bit each
+    // Orders read at each fab_clk edge: a combination of the three levels
+    // that the core held, the busy levels not both clear inside the frame,
+    // START_PENDING clear only after FRAME_BUSY set, and FRAME_BUSY clear by
+    // the edge that sets FRAME_DONE (the one after fab_frame_done).
+    // held has one bit for each {start_ack, frame_running, exposure_running}.
     logic [7:0] held;
     bit         watching;
     bit         frame_seen;
     bit         exposure_seen;
     int         foreign_reads;
     int         clear_reads;
+    int         pending_reads;
+    int         done_reads;
+    bit         pending_before;
+    bit         done_before;
 
     int core_count;
 
@@ -197,6 +183,12 @@ module dwu_status_skew_tb;
                 exposure_seen = 1'b1;
             if (frame_seen && !exposure_seen && !fab_frame_busy && !fab_exposure_busy)
                 clear_reads++;
+            if (pending_before && !start_pending && !frame_seen)
+                pending_reads++;
+            if (done_before && fab_frame_busy)
+                done_reads++;
+            pending_before = start_pending;
+            done_before = fab_frame_done;
         end
     end
 
@@ -249,6 +241,10 @@ module dwu_status_skew_tb;
         exposure_seen = 1'b0;
         foreign_reads = 0;
         clear_reads = 0;
+        pending_reads = 0;
+        done_reads = 0;
+        pending_before = 1'b0;
+        done_before = 1'b0;
         watching = 1'b1;
 
         // START, one fab_clk cycle
@@ -281,11 +277,11 @@ module dwu_status_skew_tb;
 
         steps_done++;
         if (!started || !frame_seen || !exposure_seen || foreign_reads || clear_reads ||
-            fab_frame_busy || fab_exposure_busy || start_pending) begin
+            pending_reads || done_reads || fab_frame_busy || fab_exposure_busy || start_pending) begin
             steps_failed++;
-            $display("status_skew: phase %0d ps FAIL: frame started %0d, FRAME_BUSY seen %0d, EXPOSURE_BUSY seen %0d, %0d reads of a combination the core never held, %0d reads of both clear inside the frame, idle at the end %0d",
+            $display("status_skew: phase %0d ps FAIL: frame started %0d, FRAME_BUSY seen %0d, EXPOSURE_BUSY seen %0d, %0d reads of a combination the core never held, %0d reads of both clear inside the frame, %0d of START_PENDING clear ahead of FRAME_BUSY, %0d of FRAME_BUSY with FRAME_DONE, idle at the end %0d",
                      phase_ps, started, frame_seen, exposure_seen, foreign_reads, clear_reads,
-                     !(fab_frame_busy || fab_exposure_busy || start_pending));
+                     pending_reads, done_reads, !(fab_frame_busy || fab_exposure_busy || start_pending));
         end else begin
             $display("status_skew: phase %0d ps pass", phase_ps);
         end
@@ -297,6 +293,7 @@ module dwu_status_skew_tb;
                  ack_ps, frame_ps, exposure_ps, phases, step_ps);
         for (int step = 0; step < phases; step++)
             run_step(step * step_ps);
+        // The runner reads this line as the sign that every step ran
         $display("status_skew: %0d steps, %0d failed", steps_done, steps_failed);
         $finish;
     end
