@@ -12,10 +12,10 @@ comber_dwu,bench_workload_start_ns,10508.9
 comber_dwu,cell_area_um2,22495.3
 comber_dwu,core_area_um2,50661.9
 comber_dwu,die_area_um2,52666.9
-comber_dwu,excepted_endpoints,6890
-comber_dwu,exceptions,16
+comber_dwu,excepted_endpoints,6893
+comber_dwu,exceptions,17
 comber_dwu,hold_slack_ns,0.01028
-comber_dwu,max_delays_ns,13.409
+comber_dwu,max_delays_ns,13.709
 comber_dwu,period_ns,0.909
 comber_dwu,power_mw,104.786
 comber_dwu,setup_slack_ns,0.020628
