@@ -26,38 +26,39 @@ estimates.
      - Note
    * - Throughput, sustained workload
      - 0.8524 pixels a cycle
-     - R23
+     - R24
      - testbench
    * - Latency, ray to pixel
      - 58 core_clk cycles
-     - R23
+     - R24
      - testbench
    * - Setup slack at SS, 909 ps
      - +20.6 ps
-     - R23
+     - R24
      - estimate
    * - Hold slack at FF
      - +10.3 ps
-     - R23
+     - R24
      - estimate
    * - Power at TT, workload
      - 104.8 mW
-     - R23
+     - R24
      - estimate
    * - Static IR drop
      - 1.43% VDD, 1.54% VSS
-     - R23
+     - R24
      - estimate
    * - Cells
      - 166,711
-     - R23
+     - R24
      -
 
-Run R23 is the sign-off run of release 1.2 (Comber-DWU Release 1.2): one
+Run R24 is the sign-off run of release 1.3 (Comber-DWU Release 1.3): one
 uninterrupted ``make signoff`` from an empty build folder of commit
-17ae9fa, which ended ``SIGNOFF PASS``. The figures of this section and of
+9ab1101, which ended ``SIGNOFF PASS``. The figures of this section and of
 sections 3, 5 to 8 are its own, and the views of section 9 are built from
-its database.
+its database. Its final DEF, netlist and SPEF equal those of run R23,
+release 1.2's sign-off run, line for line apart from their dates.
 
 2 Outline and pins
 ==================
@@ -317,7 +318,7 @@ section 3.2. The insertion delay is the arrival, from the clock pin driven
 by the SDC's ``BUFx2_ASAP7_75t_R``, at the register that the port delays
 count from (the one nearest the mean). ``make compare-views`` writes it to
 ``build/flow/compare_views/clock_reference_CORNER.csv``, and it is given for
-each clock in the following table, from run R23.
+each clock in the following table, from run R24.
 
 .. list-table::
    :header-rows: 1
@@ -335,12 +336,21 @@ each clock in the following table, from run R23.
 
 The skew within core_clk is the spread of the rising arrival over every
 register and SRAM clock pin, each arrival taken midway between its early and
-late value. It was 66.2 ps at SS and 51.1 ps at FF in run R23, against 80 ps
+late value. It was 66.2 ps at SS and 51.1 ps at FF in run R24, against 80 ps
 allowed. The sign-off clocks check holds the registers on port paths near
-the mean arrival at every corner, and it passed in run R23 (port skew
+the mean arrival at every corner, and it passed in run R24 (port skew
 18.1 ps). The Liberty
 models carry each clock's insertion delay inside their arcs, so a chip timed
 on them needs no latency of its own for the block.
+
+Inside the block, the paths from the registers of the START acknowledge and
+the two busy levels to their synchronizers carry a bound of their own in the
+functional constraints, 300 ps without clock latency, on which the order of
+the ``STATUS`` bits rests (Comber-DWU Specification, section 10.2). The
+bound's budget also counts 80 ps of spread within fab_clk, which was 8.6 ps
+at SS and 8.1 ps at FF in run R24, and the three paths took at most 95.7 ps
+at SS. A chip that times the block flat must keep that line of the block's
+SDC.
 
 3.1 Modes
 ---------
@@ -480,7 +490,7 @@ table.
      - out
      - chain outputs
 
-The chains of run R23 are given in the following table. They are stitched
+The chains of run R24 are given in the following table. They are stitched
 by location after global placement, and the core_clk flops are shared
 evenly among chains 0 to 14. The chain order is written by the flow to
 ``scan_chains.txt`` in its reports. The synchronizer flops are on no chain.
@@ -512,7 +522,7 @@ load. The tester's budget is 5 ns on each scan input and output in shift
 mode, counted as in section 3.2. The kit's scan flop has only an inverted
 output, so every stage inverts, and a bit reaches ``scan_out[i]`` after N
 shifts, inverted when the chain length N is odd. A pattern shifted through
-every chain of the run R23 netlist came out intact.
+every chain of the run R24 netlist came out intact.
 
 6 Power
 =======
@@ -526,7 +536,7 @@ strap.
 
 The block's static IR drop is measured from its M9 pins, each held at the
 supply along its whole length, so the drop assumed at the pins is zero. The
-limit is 3% per rail at TT (21 mV at 0.70 V). Run R23 measured 1.43% on VDD
+limit is 3% per rail at TT (21 mV at 0.70 V). Run R24 measured 1.43% on VDD
 and 1.54% on VSS, at the workload's power of 104.8 mW with 3 mW for each tile
 macro and 1 mW for each gain macro assumed. Both figures are estimates,
 because the macro power is assumed. The chip's own drop up to the pins comes
@@ -577,7 +587,7 @@ no path in either view or the model differs from flat timing by more than
 4 ps.
 
 The following table gives the flat slack of each group in ps, with the
-model's difference in parentheses, from the views of run R23's database.
+model's difference in parentheses, from the views of run R24's database.
 A positive difference means that the model reads more slack. Every group
 agrees within 3.7 ps at SS and 2.8 ps at FF. The models as
 ``write_timing_model`` wrote them failed the same check on R15's database,
@@ -681,7 +691,7 @@ does not see, as derived below.
   of the margin.
 
 The margin is therefore 6 + 4 = 10 ps. Paths inside the block need only the
-first term, so they have 4 ps to spare. On the views of run R23's database
+first term, so they have 4 ps to spare. On the views of run R24's database
 every port group of the models agrees with flat timing within 3.7 ps
 (section 7), so a chip may time the block's ports on its models.
 
@@ -692,7 +702,7 @@ sign-off found the scan path from ``u_ray_gen.ray_y_6[3]`` to
 ``u_ray_gen.sin_lon[13]`` at +5.7 ps, with no buffer on it. From commit
 212c48f the stage reads the extraction again after the resizer, buffers
 each endpoint still under its aim of 14 ps, and keeps 4 ps of the aim for
-the reroute that follows. Run R23 reached +10.3 ps at FF, on a scan path
+the reroute that follows. Run R24 reached +10.3 ps at FF, on a scan path
 between two flops of the tile directory. Removal at FF was +17.1 ps and
 the worst output hold +48.0 ps, so the margin holds at every port too.
 
@@ -838,5 +848,15 @@ while a frame or its exposure rewrite runs. It holds ECO 1's size check in
 its RTL. The outline, pins, macro places, power grid and constraints are
 those of release 1.0, and the LEF's 352 pins equal those of run R22, which
 was built by the same pin script. The chip therefore needs no new
-floorplan, but every view is a new file, and the figures of sections 1, 3
-and 5 to 8 are those of release 1.2.
+floorplan, but every view is a new file.
+
+12 Release 1.3
+==============
+
+Release 1.3 (Comber-DWU Release 1.3) adds one constraint to the functional
+SDC, the 300 ps bound on the three status crossing paths of section 3, so
+that ``FRAME_BUSY`` and ``EXPOSURE_BUSY`` keep their order in every layout
+that meets the constraints. The RTL, outline, pins, macro places and power
+grid are release 1.2's, and run R24 built a layout whose DEF, netlist and
+SPEF equal release 1.2's. The chip needs the new ``comber_dwu_func.sdc``
+only. The figures of sections 1, 3 and 5 to 8 are those of release 1.3.
