@@ -154,8 +154,9 @@ landing checks' time.
   idle machine: the flow through placement 1169 s, the function checks
   331 s beside it. A clean clone of 17ae9fa took 1287 s beside R23's first
   three stages on 12 threads, a clean clone of 07bf585 1557 s (5 of 5
-  passed) with nothing else running, and a clean clone of 9ab1101 1240 s
-  (6 of 6 passed) beside R24's first three stages. Earlier landings took 1276 to 1961 s with
+  passed) with nothing else running, a clean clone of 9ab1101 1240 s
+  (6 of 6 passed) beside R24's first three stages, and a clean clone of
+  ea07bba 1297 s (6 of 6 passed) with nothing else running. Earlier landings took 1276 to 1961 s with
   the machine's pace. The flow through placement sets the
   time. The two timing-driven passes of global placement take about five
   minutes, and placement with one, virtual or no passes failed the
